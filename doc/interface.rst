@@ -86,9 +86,9 @@ Egress write and drain read       Never in one cycle: writes fall on fixed
                                   cycles of t and the drain reads in the others.
 Ring read during a core reset     Status registers answer not available;
                                   enables answer normally.
-Ring write of an enable during a  Takes effect in the ring domain at once and in
-core reset                        the core two to three clk cycles after the core
-                                  leaves reset.
+Ring write of an enable during a  Takes effect in the ring domain at once. It
+core reset                        reaches the core two to three clk cycles later
+                                  and is used from the first cycle out of reset.
 Port disabled with cells queued   Its ingress queue is still dispatched. Its
                                   ingress refuses new cells from the next cell
                                   boundary. Its egress discards queued and
@@ -130,6 +130,21 @@ r   Name            Access Width Reset    Meaning
 3   EGRESS_HWM      RO/W1C 6     0 (core) most occupied egress entries since it
                                           was last cleared; a write clears it
 === =============== ====== ===== ======== ===========================================
+
+Answers:
+
+=============================== ====== ==========================================
+Access                          Status Data on exit
+=============================== ====== ==========================================
+ENABLE read or write            1      read: the enable; write: the write data
+FAIL_COUNT write                3      0
+high-water mark write           1, or  the write data (0 with status 2); any
+                                2 when write clears the mark, whatever its data
+                                not
+                                available
+status read, not available      2      0
+address 64 and above            0      the frame passes unchanged
+=============================== ====== ==========================================
 
 Status reads return the value at the last completed copy, which is at most
 about 12 ring cycles old while the core is running. A clear takes effect at

@@ -92,9 +92,10 @@ Ingress
 =======
 
 Each port has a 32-entry queue in one 64x256 SRAM. Entry ``e`` holds a cell in
-SRAM words ``2e`` (beats 0 to 3) and ``2e+1`` (beats 4 to 7). The activity bit
-and destination of every queued cell are also held in flops, so the
-dispatcher never reads the SRAM for a header.
+SRAM words ``2e`` (beats 0 to 3) and ``2e+1`` (beats 4 to 7). The destination of
+every queued cell is also held in flops, so the dispatcher never reads the
+SRAM for a header. Every queued cell is active, because inactive cells are
+never appended, so no activity bit is stored.
 
 Framing
 -------
@@ -138,7 +139,13 @@ unless one of these holds in c:
 
 The admission credit is set at the end of every t = 17 and spent when an
 eighth beat is accepted; an eighth beat accepted in t = 17 spends the
-credit of the slot that is ending. So a port completes at most one cell a slot.
+credit of the slot that is ending. It is set during a core reset, so slot 0
+has a credit. So a port completes at most one cell a slot.
+
+Rule 4 still holds in the cycle in which word 1 is written, and clears at the
+end of it. Rule 5 uses the enable as the port group registered it at the end
+of the cycle before (``port_enable`` is registered once in the port group, and
+resets to 1).
 
 Dispatcher
 ==========
@@ -147,11 +154,12 @@ Each port has one attempt register and one result register for each plane,
 a 256-bit stream register for each plane, and a cursor.
 
 1. In t = 17 the dispatcher takes ``n``, the number of cells queued in t = 17,
-   at most P. These are the candidates for the slot. At the end of t = 17 it
+   at most P. A cell appended at the end of t = 17 waits for the next slot. These are the candidates for the slot. At the end of t = 17 it
    loads plane 0's attempt register with the head cell's header (active low
    when n is 0) and sets the cursor to 0.
 2. In t = 2p the attempt register of plane p drives ``dispatch_active`` and
-   ``dispatch_dest``. When it is active, the SRAM reads word 0 of candidate
+   ``dispatch_dest``. The register holds its value for the rest of the slot,
+   and ``dispatch_dest`` is zero while ``dispatch_active`` is low. When it is active, the SRAM reads word 0 of candidate
    ``cursor`` in the same cycle.
 3. At the end of t = 2p+1 the result register of plane p takes
    ``dispatch_result``. On success the cursor advances by one. Plane p+1's
@@ -197,7 +205,7 @@ The other input takes the other output. When both are active and ask for the
 same output, the upper input wins and the lower one goes the wrong way with
 its activity cleared. The setting of every element and the activity at every
 output are registered at the end of t = 2p. A route state register resets to
-straight (upper to upper).
+straight (upper to upper), and loads only when an input is active.
 
 Egress-full gate
 ----------------
@@ -208,7 +216,9 @@ number of cells that planes 0 to p-1 delivered to o in this slot equals
 ``deliver_free[o]``. What is left is the result, and it returns through the
 stored settings to the input that reached o. An input that lost a conflict
 arrives at another output inactive, so its result is 0. Every result bit is
-valid in t = 2p+1 and is not used in other cycles.
+valid in t = 2p+1 and is zero in other cycles. The planes keep, for each egress
+port, the entries left in the slot: loaded from ``deliver_free`` at the end of
+t = 0 and counted down on each delivery. An inactive attempt always gets 0.
 
 Data state
 ----------
@@ -241,7 +251,8 @@ layout as the ingress.
    and may be read out, from the end of 2p+20.
 3. At the end of every t = 11 the port registers
    ``deliver_free = min(P, 32 - occupied)``, where occupied counts entries taken
-   and not yet freed. It is P after a core reset.
+   and not yet freed, as held in t = 11. An entry freed at the end of t = 11
+   counts from the next update. ``deliver_free`` is P after a core reset.
 4. Egress SRAM writes fall on t = 0, 2, 4, 6, 8, 12, 14 and 16. The drain reads
    in the other cycles.
 
@@ -249,8 +260,9 @@ Drain
 -----
 
 The drain holds up to two 256-bit words. In a read cycle c it reads the next
-word of the committed cells if the words it holds plus the words read and not
-yet arrived are fewer than two. The word arrives at the end of c+1. The first
+word of the committed cells if the words it holds in c plus the words read and
+not yet arrived are fewer than two. A word whose fourth beat leaves at the end
+of c still counts as held in c. The word arrives at the end of c+1. The first
 word held is presented four beats at a time, beat 0 first, on ``egress_data``
 with ``egress_valid`` high, and ``egress_first`` high on beat 0 of each cell.
 Beats advance when ``egress_ready`` is high. The word leaves the drain with its
@@ -259,9 +271,12 @@ the cell is read. ``egress_data`` and ``egress_first`` are zero when
 ``egress_valid`` is low.
 
 While the port is disabled, ``egress_valid`` is low and the drain consumes one
-beat a cycle as if ``egress_ready`` were high. Queued and arriving cells are
-discarded, so the port's free count keeps rising and no other port waits on
-it. The egress restarts at the next beat 0 once the port is enabled again.
+beat a cycle as if ``egress_ready`` were high. Arriving cells are still
+allocated, written and committed, and then drained without being presented,
+so the port's free count keeps rising and no other port waits on it. After a
+disabled cycle the drain goes on consuming beats until beat 0 of a cell is at
+its head in a cycle in which the port is enabled; that beat is presented in
+that cycle. The rest of a cell cut by a disable is discarded.
 
 SRAM access schedule
 ====================
@@ -309,8 +324,11 @@ with ``egress_first``. The ring keeps running and answers reads of core-domain
 registers as not available.
 
 A ring reset alone sets every enable to 1, clears the ring's frames and its
-copies of the status registers, and leaves the core running. Frames on the
-ring are lost and ``ring_out_valid`` is low during it.
+copies of the status registers, and leaves the core running. If
+``ring_rst_n`` is low at the end of ring cycle n, the ring is in reset from
+n+2 and ``ring_out_valid`` is low from n+3. If it is first seen high at the end
+of ring cycle m, frames offered in cycles n+2 to m+1 are lost and the first
+frame accepted is offered in m+2.
 
 Register ring
 =============
@@ -329,11 +347,25 @@ alone can then never pair a new request with an old acknowledge. Write-to-clear
 of a high-water mark travels with the request and is applied in the core
 domain at the capture.
 
-A read of a status register is answered as not available while the core is in
-reset, until the first copy after a core reset has completed, and while a
-request has been waiting for more than 64 ring cycles (a stopped clk).
+The ring raises a new request as soon as the last acknowledge has fallen, so
+it copies about every 6 ring cycles (7 at most). The core's acknowledge resets
+high, so a request left over from before a core reset is served only after
+the ring has lowered it and asked again, and the holding register never
+changes while the ring may copy it. A clear of a high-water mark restarts the
+mark from the present depth; clears written while a request is out go with
+the next request.
+
+The core side keeps a core-running flag, which stays low for 64 clk cycles
+after a core reset, so that the ring sees even a one-cycle reset. A copy is
+valid only if the ring saw the core running when it was made. A read of a
+status register is answered as not available from about 2 ring cycles after
+``rst_n`` falls until 12 to 14 ring cycles after it rises, and while a request
+has waited more than 64 ring cycles (a stopped clk). The request is never
+abandoned, so the four-phase order always holds.
+
 Port enables are ring-domain registers and reach the core through two-flop
-synchronizers.
+synchronizers without reset, so a write takes effect in the core two to three
+clk cycles after it, whatever the core's reset.
 
 Scan and clock gating
 =====================
