@@ -297,9 +297,9 @@ module swf_slice (
   );
 
   // PLANES
-  swf_planes #(
-    .PLANES (PLANES)
-  ) u_planes (
+  // The partition is hardened at its default plane count, so it takes no
+  // parameter override.
+  swf_planes u_planes (
     .clk             (clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
