@@ -1,0 +1,63 @@
+include = "signoff/swf_planes.limits.toml"
+design = "designs/swf_planes.json"
+
+[files]
+synth = "build/synth/swf_planes/swf_planes.v"
+def = "build/swf_planes/final.def"
+gds = "build/swf_planes/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/swf_planes_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swf_planes_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flip-flops for scan flops after the floorplan and stitches the chains after the first global placement"
+
+# PORT BUDGETS
+# The budgets of the partition's ports are derived in the timing budgets notes
+# of the specification, and the SDCs give the same numbers.
+[[timing.port]]
+name = ["dispatch_active*", "dispatch_dest*"]
+input_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["dispatch_result*"]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["dispatch_valid*", "dispatch_data*"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["deliver_valid*", "deliver_data*"]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["deliver_free*", "rst_n", "slot_start", "plane_setup*"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.050]
+output_ns = [0.0, 5.050]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,77 @@
+include = "signoff/swf_port_group.limits.toml"
+design = "designs/swf_port_group.json"
+
+[files]
+synth = "build/synth/swf_port_group/swf_port_group.v"
+def = "build/swf_port_group/final.def"
+gds = "build/swf_port_group/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/swf_port_group_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swf_port_group_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/sim/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flip-flops for scan flops after the floorplan and stitches the chains after the first global placement"
+
+# PORT BUDGETS
+# The budgets of the partition's ports are derived in the timing budgets notes
+# of the specification, and the SDCs give the same numbers.
+[[timing.port]]
+name = ["ingress_*", "egress_*"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["dispatch_active*", "dispatch_dest*"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name = ["dispatch_result*"]
+input_ns = [0.0, 0.770]
+
+[[timing.port]]
+name = ["dispatch_valid*", "dispatch_data*"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["deliver_valid*", "deliver_data*"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["deliver_free*", "status_*"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["rst_n", "slot_start", "port_enable*"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.050]
+output_ns = [0.0, 5.050]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
