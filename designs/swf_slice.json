@@ -65,7 +65,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/swf_model.py",
