@@ -144,8 +144,8 @@ has a credit. So a port completes at most one cell a slot.
 
 Rule 4 still holds in the cycle in which word 1 is written, and clears at the
 end of it. Rule 5 uses the enable as the port group registered it at the end
-of the cycle before (``port_enable`` is registered once in the port group, and
-resets to 1).
+of the cycle before (``port_enable`` is registered once in the port group,
+without reset, so it follows the ring through a core reset).
 
 Dispatcher
 ==========

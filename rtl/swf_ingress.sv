@@ -196,7 +196,8 @@ module swf_ingress #(
   logic refused;
 
   // The rules are applied to the state of the next cycle, so that
-  // ingress_ready leaves a register.
+  // ingress_ready leaves a register. In the last cycle of a reset the next
+  // state is the reset state, where only the enable can refuse.
   assign in_progress_next = (beat_count_next != 3'd0);
   assign unwritten_word = pending_next & ~write_cycle_next;
   assign credit_spent = (beat_count_next == 3'd7) & ~credit_next;
@@ -204,7 +205,7 @@ module swf_ingress #(
   assign refused = ~port_enable_next & ~in_progress_next;
 
   always_ff @(posedge clk) begin
-    ingress_ready <= reset_next_n & (~rst_n | ~(unwritten_word | credit_spent | queue_full | refused));
+    ingress_ready <= reset_next_n & (rst_n ? ~(unwritten_word | credit_spent | queue_full | refused) : port_enable_next);
   end
 
 endmodule

@@ -67,8 +67,10 @@ module swf_port_group #(
   logic [3:0] enable_next;
 
   // The enables are registered once more, so that ingress_ready and the
-  // egress outputs can leave registers.
-  assign enable_next = reset_n ? port_enable : 4'b1111;
+  // egress outputs can leave registers. They follow the ring through a core
+  // reset, so a port disabled during the reset stays closed in its first
+  // cycle out of it.
+  assign enable_next = port_enable;
 
   always_ff @(posedge clk) begin
     enable <= enable_next;
