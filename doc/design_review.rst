@@ -36,11 +36,11 @@ L1   A core reset after three beats of a cell   serious  ``ingress_first`` and `
      makes the fourth beat the header, and               beats after a reset are dropped until a
      every later cell stays misframed. The               flagged one.
      egress cuts cells the same way.
-L2   A ring read during a core reset, or with   serious  Four-phase copy of the status registers,   Bench run ``ring``
+L2   A ring read during a core reset, or with   serious  Four-phase copy of the status registers,   Bench runs ``registers`` and ``ring_reset``
      clk stopped, stalls or returns stale data;          answered as not available during a core
      after a ring reset alone an old                     reset, before the first copy and after a
      acknowledge pairs with a new request.               64-cycle wait.
-L3   A header with the activity bit clear       serious  The ingress discards such cells.           Bench run ``inactive``
+L3   A header with the activity bit clear       serious  The ingress discards such cells.           Bench runs ``framing`` and ``random``
      fails every plane and blocks its port.
 L4   The next revision's extra gate in every    serious  The planes' forward budget keeps 200 ps    Placed loop timing now; flat timing
      element adds 90 to 200 ps to the loop's             in reserve; the new flop is synchronously  after routing (not yet run)
@@ -48,12 +48,12 @@ L4   The next revision's extra gate in every    serious  The planes' forward bud
      change.
 L5   The planes band needs 85 to 90 um at four  serious  Outline sized for four planes at about     Planes band study (runs)
      planes, more than the outline left.                 466 by 400 um; set at RTL freeze.
-L6   With two entries free and planes 0 and 1   minor    The egress sends its free count capped at  Bench runs ``hot_spot`` and
+L6   With two entries free and planes 0 and 1   minor    The egress sends its free count capped at  Bench runs ``hotspot`` and
      delivering nothing, plane 2's cell was              P, and the planes subtract same-slot       ``full_queues``
      refused.                                            deliveries.
 L7   The ring-clock scan chain was timed        minor    Each chain's scan ports are timed against  Shift-mode constraints; sign-off
      against clk.                                        its own clock.                             timing in shift mode
-L8   The next revision still has a fixed        minor    Hot-spot throughput of both revisions goes Bench run ``hot_spot`` (base only
+L8   The next revision still has a fixed        minor    Hot-spot throughput of both revisions goes Bench run ``hotspot`` (base only
      winning order in each slot, which can               into the hand-off.                         so far)
      favour some ports under many-to-one
      traffic.
@@ -61,7 +61,7 @@ S1   Disabling a port was undefined. If its     serious  A disabled port's egres
      egress stops draining, its queue fills,             and arriving cells, and its ingress stops
      every head cell for it fails on every               and restarts at cell boundaries.
      plane, and the whole slice blocks.
-S2   A flagged beat in mid-cell did not         serious  An accepted flagged beat always starts a   Bench run ``cut_cells``
+S2   A flagged beat in mid-cell did not         serious  An accepted flagged beat always starts a   Bench run ``framing``
      restart the cell, so a cell cut by the              new cell and discards a partial one.
      segmenter misframed the port for good.
 ==== ========================================== ======== ========================================== ===================================
