@@ -1,6 +1,6 @@
-====================
+================================
 Hermanus-SWF ports and registers
-====================
+================================
 
 The slice ``swf_slice`` has 16 cell ingress ports, 16 cell egress ports, a
 register ring on its own clock, and scan. Timing rules that these notes do not
@@ -133,18 +133,17 @@ r   Name            Access Width Reset    Meaning
 
 Answers:
 
-=============================== ====== ==========================================
-Access                          Status Data on exit
-=============================== ====== ==========================================
-ENABLE read or write            1      read: the enable; write: the write data
-FAIL_COUNT write                3      0
-high-water mark write           1, or  the write data (0 with status 2); any
-                                2 when write clears the mark, whatever its data
-                                not
+=============================== ========= ==========================================
+Access                          Status    Data on exit
+=============================== ========= ==========================================
+ENABLE read or write            1         read: the enable; write: the write data
+FAIL_COUNT write                3         0
+high-water mark write           1, or 2   the write data (0 with status 2); any
+                                when not  write clears the mark, whatever its data
                                 available
-status read, not available      2      0
-address 64 and above            0      the frame passes unchanged
-=============================== ====== ==========================================
+status read, not available      2         0
+address 64 and above            0         the frame passes unchanged
+=============================== ========= ==========================================
 
 Status reads return the value at the last completed copy, which is at most
 about 12 ring cycles old while the core is running. A clear takes effect at

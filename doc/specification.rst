@@ -403,47 +403,47 @@ west to east.
 
 Port group ports (local ports l = 0 to 3; bus index ``4p+l`` for plane p):
 
-===================== ===== ========== ==========================================
-Port                  Dir   Width      Use
-===================== ===== ========== ==========================================
-clk, rst_n            in    1          core clock, synchronous reset from the top
-scan_en               in    1
-scan_in, scan_out     in/out 4         chains
-slot_start            in    1          high in t = 0
-port_enable           in    4          synchronized enables
-ingress_*, egress_*   mixed 4 ports    as at the top
-dispatch_active       out   4P         attempt, valid in t = 2p
-dispatch_dest         out   16P        4 bits an attempt, bits ``4(4p+l)+3:4(4p+l)``
-dispatch_result       in    4P         result, valid in t = 2p+1
-dispatch_valid        out   4P         word valid
-dispatch_data         out   128P       32 bits a link
-deliver_valid         in    4P         word valid
-deliver_data          in    128P       32 bits a link
-deliver_free          out   12         3 bits an egress port, updated at t = 11
-status_fail           out   4          one failed attempt, a pulse
-status_ingress_depth  out   24         6 bits a port, cells queued
-status_egress_depth   out   24         6 bits a port, entries occupied
-===================== ===== ========== ==========================================
+===================== ====== ========== ==========================================
+Port                  Dir    Width      Use
+===================== ====== ========== ==========================================
+clk, rst_n            in     1          core clock, synchronous reset from the top
+scan_en               in     1
+scan_in, scan_out     in/out 4          chains
+slot_start            in     1          high in t = 0
+port_enable           in     4          synchronized enables
+ingress_*, egress_*   mixed  4 ports    as at the top
+dispatch_active       out    4P         attempt, valid in t = 2p
+dispatch_dest         out    16P        4 bits an attempt, bits ``4(4p+l)+3:4(4p+l)``
+dispatch_result       in     4P         result, valid in t = 2p+1
+dispatch_valid        out    4P         word valid
+dispatch_data         out    128P       32 bits a link
+deliver_valid         in     4P         word valid
+deliver_data          in     128P       32 bits a link
+deliver_free          out    12         3 bits an egress port, updated at t = 11
+status_fail           out    4          one failed attempt, a pulse
+status_ingress_depth  out    24         6 bits a port, cells queued
+status_egress_depth   out    24         6 bits a port, entries occupied
+===================== ====== ========== ==========================================
 
 Planes ports (slice port n = 0 to 15; bus index ``16p+n``):
 
-===================== ===== ========== ==========================================
-Port                  Dir   Width      Use
-===================== ===== ========== ==========================================
-clk, rst_n            in    1
-scan_en               in    1
-scan_in, scan_out     in/out 4         chains
-slot_start            in    1          high in t = 0
-plane_setup           in    P          bit p high in t = 2p
-dispatch_active       in    16P
-dispatch_dest         in    64P
-dispatch_result       out   16P
-dispatch_valid        in    16P        from the top register stage
-dispatch_data         in    512P
-deliver_valid         out   16P        to the top register stage
-deliver_data          out   512P
-deliver_free          in    48         3 bits an egress port
-===================== ===== ========== ==========================================
+===================== ====== ========== ==========================================
+Port                  Dir    Width      Use
+===================== ====== ========== ==========================================
+clk, rst_n            in     1
+scan_en               in     1
+scan_in, scan_out     in/out 4          chains
+slot_start            in     1          high in t = 0
+plane_setup           in     P          bit p high in t = 2p
+dispatch_active       in     16P
+dispatch_dest         in     64P
+dispatch_result       out    16P
+dispatch_valid        in     16P        from the top register stage
+dispatch_data         in     512P
+deliver_valid         out    16P        to the top register stage
+deliver_data          out    512P
+deliver_free          in     48         3 bits an egress port
+===================== ====== ========== ==========================================
 
 The top's chains 0 to 15 pass through chain ``c mod 4`` of port group ``c/4``,
 and chains 16 to 19 through chain ``c-16`` of the planes. Chain 20 holds the
