@@ -183,13 +183,18 @@ refused at its ingress.
 Planes
 ======
 
-Each plane is a 16x16 banyan of 2x2 elements in four stages. Stage ``s`` (0 to
-3) pairs link positions ``a`` and ``a + 2^s``, where bit s of ``a`` is 0. The
-element's upper input is link ``a`` and its lower input is link ``a + 2^s``, and
-the same holds for its outputs. An active header asks for the output whose
-bit s equals its destination's bit s, so after stage 3 a successful header sits
-at the link of its destination. Stage 3 exchanges the west half (ports 0 to 7)
-and the east half (ports 8 to 15).
+Each plane is a 16x16 banyan of 2x2 elements in four stages. Stages 0 to 3
+resolve destination bits 0, 1, 3 and 2. The stage that resolves bit ``b`` pairs
+link positions ``a`` and ``a + 2^b``, where bit b of ``a`` is 0. The element's
+upper input is link ``a`` and its lower input is link ``a + 2^b``, and the same
+holds for its outputs. An active header asks for the output whose bit b
+equals its destination's bit b, so after stage 3 a successful header sits at
+the link of its destination. Link n starts at port n. With ports 0 to 7 on the
+north edge and 8 to 15 on the south, each from west to east, stage 2 exchanges
+north and south (bit 3) and stage 3 exchanges the west ports (0 to 3 and 8 to
+11) and the east ports (bit 2). Stage 3 therefore sits at the band's vertical
+midline. Every link that port 15 uses has the stage's bit set, so port 15 is
+the lower input of every element it enters.
 
 Element rule, in the cycle of the plane's attempt:
 

@@ -12,8 +12,13 @@ DISPATCH_READ_CYCLES = frozenset(range(0, 16, 2))
 EGRESS_WRITE_CYCLES = frozenset((0, 2, 4, 6, 8, 12, 14, 16))
 
 
+# Stages 0 to 3 resolve destination bits 0, 1, 3 and 2, so that the last stage
+# exchanges the west and east halves of the ports.
+STAGE_BITS = (0, 1, 3, 2)
+
+
 def stage_pairs(stage):
-    span = 1 << stage
+    span = 1 << STAGE_BITS[stage]
     return [(upper, upper + span) for upper in range(PORTS) if not upper & span]
 
 
@@ -200,8 +205,8 @@ class Plane:
             settings = self.cross[stage]
             for element, (upper, lower) in enumerate(STAGE_PAIRS[stage]):
                 cross, lower_loses = element_setting(
-                    link_active[upper], (link_destination[upper] >> stage) & 1,
-                    link_active[lower], (link_destination[lower] >> stage) & 1,
+                    link_active[upper], (link_destination[upper] >> STAGE_BITS[stage]) & 1,
+                    link_active[lower], (link_destination[lower] >> STAGE_BITS[stage]) & 1,
                     settings[element])
                 settings[element] = cross
                 if lower_loses:

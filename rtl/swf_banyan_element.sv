@@ -1,6 +1,6 @@
 // Two-by-two banyan element with its route state and data state.
 module swf_banyan_element #(
-  parameter int STAGE = 0
+  parameter int DEST_BIT = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,14 +34,14 @@ module swf_banyan_element #(
   // CONFLICT DECISION
   // An active upper input takes the output it asks for, so it wins every
   // conflict. Only when it is inactive does the lower input set the element.
-  assign attempt_cross = upper_input_active ? upper_input_dest[STAGE] : ~lower_input_dest[STAGE];
+  assign attempt_cross = upper_input_active ? upper_input_dest[DEST_BIT] : ~lower_input_dest[DEST_BIT];
 
   // FORWARD PATH
   // An output is active when either input asks for it. The loser of a
   // conflict is sent to the other output, which nobody asked for, so it
   // arrives there inactive.
-  assign upper_output_active = (upper_input_active & ~upper_input_dest[STAGE]) | (lower_input_active & ~lower_input_dest[STAGE]);
-  assign lower_output_active = (upper_input_active & upper_input_dest[STAGE]) | (lower_input_active & lower_input_dest[STAGE]);
+  assign upper_output_active = (upper_input_active & ~upper_input_dest[DEST_BIT]) | (lower_input_active & ~lower_input_dest[DEST_BIT]);
+  assign lower_output_active = (upper_input_active & upper_input_dest[DEST_BIT]) | (lower_input_active & lower_input_dest[DEST_BIT]);
 
   assign upper_output_dest = attempt_cross ? lower_input_dest : upper_input_dest;
   assign lower_output_dest = attempt_cross ? upper_input_dest : lower_input_dest;

@@ -43,11 +43,16 @@ module swf_plane (
   end
 
   // STAGES
-  // Stage s pairs link a with link a + 2^s, where bit s of a is 0.
+  // Stages 0 to 3 resolve destination bits 0, 1, 3 and 2. A stage that
+  // resolves bit b pairs link a with link a + 2^b, where bit b of a is 0. The
+  // last stage then exchanges the west ports (0 to 3, 8 to 11) and the east
+  // ports, and its elements sit at the band's midline.
   for (genvar s = 0; s < 4; s++) begin : g_stage
+    localparam int BIT = (s == 2) ? 3 : ((s == 3) ? 2 : s);
+
     for (genvar e = 0; e < 8; e++) begin : g_element
-      localparam int UPPER = ((e >> s) << (s + 1)) | (e & ((1 << s) - 1));
-      localparam int LOWER = UPPER + (1 << s);
+      localparam int UPPER = ((e >> BIT) << (BIT + 1)) | (e & ((1 << BIT) - 1));
+      localparam int LOWER = UPPER + (1 << BIT);
 
       logic       upper_output_active;
       logic       lower_output_active;
@@ -55,7 +60,7 @@ module swf_plane (
       logic [3:0] lower_output_dest;
 
       swf_banyan_element #(
-        .STAGE (s)
+        .DEST_BIT (BIT)
       ) u_element (
         .clk                 (clk),
         .rst_n               (rst_n),

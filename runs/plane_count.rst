@@ -14,6 +14,8 @@ Set-up
 ======
 
 - Sixteen ports, uniform random destinations, ``egress_ready`` always high.
+- Planes whose stages resolve destination bits 0, 1, 3 and 2, as the
+  specification now states.
 - Port-share traffic: a cell arrives at each port at the start of every slot
   with probability 0.9375, which is 25 Gb/s of payload. Waiting cells are
   offered back to back, as a segmenter would.
@@ -39,16 +41,16 @@ in a segmenter at the end of the run.
 ====== ================ =========== ======== ==== ===== ================= =======
 Planes Traffic          Lowest port Accepted Gb/s Mean  Largest shortfall Backlog
 ====== ================ =========== ======== ==== ===== ================= =======
-3      Bernoulli 0.9375 15          0.814    21.7 0.932 0.128 (port 15)   255
-3      saturated        15          0.650    17.3 0.978 0.350 (port 15)
+3      Bernoulli 0.9375 15          0.775    20.7 0.929 0.166 (port 15)   360
+3      saturated        15          0.625    16.7 0.977 0.375 (port 15)
 4      Bernoulli 0.9375 8           0.933    24.9 0.940 none              0
 4      saturated        15          1.000    26.7 1.000 none
 ====== ================ =========== ======== ==== ===== ================= =======
 
 At three planes only port 15 falls short. Ports 0 to 14 accept what they are
-offered (0.933 to 0.946 cell a slot), while port 15 accepts 0.814 against 0.942
+offered (0.933 to 0.946 cell a slot), while port 15 accepts 0.775 against 0.942
 offered, and its segmenter backlog grows through the whole run. Saturated, it
-gets 0.650 cell a slot while the other ports get 1.000. Both figures agree with
+gets 0.625 cell a slot while the other ports get 1.000. Both figures agree with
 the design review's estimate.
 
 At four planes every port accepts all that it is offered. Port 8 is the lowest
@@ -56,8 +58,8 @@ only because its arrivals in this window came to 0.933 cell a slot, and no
 segmenter is left with a backlog. Saturated, every port completes one cell in
 every slot (26.7 Gb/s).
 
-With seed 2 (``python3 -m model.plane_count --seed 2``) port 15 gets 0.805 at
-three planes and 0.645 saturated, and at four planes no port falls short.
+With seed 2 (``python3 -m model.plane_count --seed 2``) port 15 gets 0.797 at
+three planes and 0.614 saturated, and at four planes no port falls short.
 
 Hot spot
 ========
@@ -85,5 +87,5 @@ Decision
 ========
 
 ``PLANES`` is 4. Three planes do not carry 25 Gb/s on every port, since port
-15 carries 21.7 Gb/s at the port share. Four planes carry the offered load on
+15 carries 20.7 Gb/s at the port share. Four planes carry the offered load on
 every port, with one cell a slot (26.7 Gb/s) on every port when saturated.

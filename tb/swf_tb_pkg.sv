@@ -112,6 +112,7 @@ package swf_tb_pkg;
     drain_word_t inflight [PORTS][$];
     int beat_index [PORTS];
     int deliver_free [PORTS];
+    int slot_end_free [PORTS];
     int egress_high [PORTS];
     bit skip [PORTS];
 
@@ -122,6 +123,12 @@ package swf_tb_pkg;
     logic [1023:0] egress_data;
     bit consume [PORTS];
 
+    // EGRESS-FULL GATE COVERAGE
+    // Refusals by the gate, by the free count that caused them, and those in
+    // slots where the occupancy at t = 17 would have given more room.
+    int gate_refusals [PORTS][PLANES + 1];
+    int late_room_refusals [PORTS];
+
     function new(bit credit_set_by_reset);
       credit_at_reset = credit_set_by_reset;
       reset_history = '0;
@@ -130,6 +137,10 @@ package swf_tb_pkg;
       slot_number = 0;
       for (int port = 0; port < PORTS; port++) begin
         enable[port] = 1;
+        late_room_refusals[port] = 0;
+        for (int free = 0; free <= PLANES; free++) begin
+          gate_refusals[port][free] = 0;
+        end
       end
       clear_core();
     endfunction
@@ -162,6 +173,7 @@ package swf_tb_pkg;
         inflight[port].delete();
         beat_index[port] = 0;
         deliver_free[port] = PLANES;
+        slot_end_free[port] = PLANES;
         egress_high[port] = 0;
         skip[port] = !enable[port];
       end
@@ -236,8 +248,10 @@ package swf_tb_pkg;
     endfunction
 
     // PLANE ROUTING
-    // Stage s pairs links a and a + 2^s. The upper input of an element wins a
-    // conflict and the loser leaves on the other output with its activity cleared.
+    // Stages 0 to 3 resolve destination bits 0, 1, 3 and 2; the stage that
+    // resolves bit b pairs links a and a + 2^b. The upper input of an element
+    // wins a conflict and the loser leaves on the other output with its
+    // activity cleared.
     function void route_plane();
       bit active [PORTS];
       int source [PORTS];
@@ -246,6 +260,8 @@ package swf_tb_pkg;
         source[link] = link;
       end
       for (int stage = 0; stage < 4; stage++) begin
+        int bit_index;
+        bit_index = (stage == 2) ? 3 : ((stage == 3) ? 2 : stage);
         for (int upper = 0; upper < PORTS; upper++) begin
           int lower;
           bit upper_wants_lower;
@@ -253,12 +269,12 @@ package swf_tb_pkg;
           bit exchange;
           bit swap_active;
           int swap_source;
-          if (upper[stage]) begin
+          if (upper[bit_index]) begin
             continue;
           end
-          lower = upper + (1 << stage);
-          upper_wants_lower = attempt_dest[source[upper]][stage];
-          lower_wants_lower = attempt_dest[source[lower]][stage];
+          lower = upper + (1 << bit_index);
+          upper_wants_lower = attempt_dest[source[upper]][bit_index];
+          lower_wants_lower = attempt_dest[source[lower]][bit_index];
           exchange = 0;
           if (active[upper]) begin
             exchange = upper_wants_lower;
@@ -291,6 +307,10 @@ package swf_tb_pkg;
       end
       for (int output_port = 0; output_port < PORTS; output_port++) begin
         if (output_active[output_port] && delivered[output_port] == deliver_free[output_port]) begin
+          gate_refusals[output_port][deliver_free[output_port]]++;
+          if (slot_end_free[output_port] > deliver_free[output_port]) begin
+            late_room_refusals[output_port]++;
+          end
           output_active[output_port] = 0;
         end
         if (output_active[output_port]) begin
@@ -329,6 +349,12 @@ package swf_tb_pkg;
         deliver_free[port] = DEPTH - egress_queue[port].size();
         if (deliver_free[port] > PLANES) begin
           deliver_free[port] = PLANES;
+        end
+      end
+      if (t == SLOT - 1) begin
+        slot_end_free[port] = DEPTH - egress_queue[port].size();
+        if (slot_end_free[port] > PLANES) begin
+          slot_end_free[port] = PLANES;
         end
       end
 
