@@ -21,7 +21,7 @@ Level                Die (um)            Core (um)               Utilization
 ==================== =================== ======================= ==============
 ``swf_port_group``   240.024 x 150.024   237.816 x 147.690       54.0% placed
 ``swf_planes``       490.008 x 90.024    487.836 x 87.750        5.5% placed
-``swf_slice``        495.960 x 419.976   495.936 x 419.850       partitions
+``swf_slice``        495.960 x 419.976   495.936 x 419.850       92% with blocks
 ==================== =================== ======================= ==============
 
 Utilization counts cells, taps and macros over the core. The die is 1.18 to 1
@@ -32,7 +32,7 @@ Port group size
 
 We sized the port group from its synthesis. Its standard cells and taps take
 5,360 um2 at the floorplan, and the scan flops, port buffers and placement
-repair bring them to 6,530 um2. The eight SRAMs take 12,449 um2. We aim at 54%
+repair bring them to 6,500 um2. The eight SRAMs take 12,449 um2. We aim at 54%
 at the end of placement, because the clock tree and the hold buffers at the
 SRAM inputs add about two points, so the port group needs about 35,100 um2 of
 core to end at 56%.
@@ -168,7 +168,7 @@ Band (um)     Utilization   Placed WNS   Overflow (tracks)   Usage, worst     Bu
 ============= ============= ============ =================== ================ ===========
 
 The busiest spot is the router's estimate of its gcell's demand against what
-detailed routing can fill. At 7.6 um the 2,180 midline wires meet about 160
+detailed routing can fill. At 7.6 um the 2,180 midline wires meet about 150
 horizontal tracks on M4 and M6, and placement repair alone fills the rows to
 86%. From 75 um up the overflow is a few gcells beside the midline strip. We
 keep the band at 90 um, which leaves 4 tracks of overflow in one spot, and the
@@ -188,6 +188,10 @@ Instance                     Position (um)       Orientation
 ``u_port_group_2``           2.976, 4.992        MX
 ``u_port_group_3``           252.960, 4.992      R180
 ============================ =================== =============
+
+The top's payload registers stand in the two channels that the plane links
+cross, and the ring, status and slot logic gathers near the crossing of the
+channels, where the partitions' control pins are.
 
 Each ingress and egress port of the slice takes the x of the partition pin
 that it joins, on the nearer die edge, so both edges read in port order from
@@ -215,7 +219,7 @@ The SRAMs carry their supplies on M4 bars across the whole macro, and the M5
 straps take them up wherever they cross. The planes grid is half as dense as
 the port group's, because the band is wire-bound and draws little current.
 At the top, M7 straps join the partitions' M6 pins wherever they cross, with
-via cuts 0.34 um apart along the strap, and the M8 to M9 vias use a cut pitch
+via cuts 0.34 um apart across the strap and 0.08 um along it, and the M8 to M9 vias use a cut pitch
 of 0.114 um, since pdngen's default arrays break the kit's spacing rules
 above M6.
 

@@ -1,0 +1,24 @@
+source $::env(FLOW_DIR)/load.tcl
+read_db [layout_output scan.odb]
+read_timing_setup
+
+# FIRST PLACEMENT
+set options [list -density $::cfg(placement.density) -timing_driven]
+if {$::cfg(placement.routability)} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, once the scan ports are wired.
+buffer_ports -buffer_cell $::cfg(placement.port_buffer)
+
+# PLACEMENT WITH THE CHAINS
+global_placement -incremental {*}$options
+estimate_parasitics -placement
+repair_design
+
+save_stage global_place

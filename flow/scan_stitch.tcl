@@ -1,0 +1,241 @@
+# Walks back from a register's clock pin through clock gates, buffers and
+# inverters to the port that drives it.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input "NULL"
+    foreach name {CLK A} {
+      set input [$inst findITerm $name]
+      if {$input ne "NULL"} {
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# Orders items {object x y} in bands of the given height, each band read in
+# the other direction from the last, bands rising or falling.
+proc serpentine {items band direction} {
+  set keyed {}
+  foreach item $items {
+    lassign $item object x y
+    set row [expr {int(floor($y / $band))}]
+    lappend keyed [list $object $row [expr {$row % 2 == 0 ? $x : -$x}]]
+  }
+  set keyed [lsort -real -index 2 $keyed]
+  set keyed [lsort -integer -$direction -index 1 $keyed]
+  return [lmap item $keyed {lindex $item 0}]
+}
+
+# Names bit index of a scan bus, or the port itself where it is a single bit.
+proc port_bit {bus index} {
+  if {[$::block findBTerm "$bus\[$index\]"] ne "NULL"} {
+    return "$bus\[$index\]"
+  }
+  return $bus
+}
+
+# Makes sure an output pin drives a net, creating one if it has none.
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Threads one chain from its scan input port through the registers in order.
+# Loads that the port already had, such as a partition's scan input, move to
+# the end of the chain; otherwise the chain ends on its scan output port.
+proc stitch_chain {registers index} {
+  set in_bterm [$::block findBTerm [port_bit $::cfg(scan.scan_in) $index]]
+  set out_bterm [$::block findBTerm [port_bit $::cfg(scan.scan_out) $index]]
+  if {$in_bterm eq "NULL" || $out_bterm eq "NULL"} {
+    error "scan: chain $index has no scan_in or scan_out port"
+  }
+  set head [$in_bterm getNet]
+  if {$head eq "NULL"} {
+    set head [odb::dbNet_create $::block [$in_bterm getName]]
+    $in_bterm connect $head
+  }
+  set downstream {}
+  foreach iterm [$head getITerms] {
+    lappend downstream $iterm
+    $iterm disconnect
+  }
+
+  set previous $head
+  foreach inst $registers {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net [$inst findITerm QN] "[$inst getName]_scan"]
+  }
+
+  if {[llength $downstream] > 0} {
+    foreach iterm $downstream {
+      $iterm connect $previous
+    }
+    return
+  }
+  set old [$out_bterm getNet]
+  $out_bterm disconnect
+  $out_bterm connect $previous
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
+# Builds a buffer tree on a net: loads go to leaf buffers in groups of the
+# given fanout, taken in location order, and so on up to the port.
+proc buffer_tree {net loads fanout master level} {
+  if {[llength $loads] <= $fanout} {
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+    return
+  }
+  set items {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $iterm [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  }
+  set ordered [serpentine $items 20.0 increasing]
+  set inputs {}
+  set count 0
+  for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+    set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name "scan_enable_${level}_$count"
+    set buffer [odb::dbInst_create $::block $master $name]
+    set leaf [odb::dbNet_create $::block $name]
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $group {
+      $iterm connect $leaf
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    lappend ::scan_enable_buffers $buffer
+    lappend inputs [$buffer findITerm A]
+    incr count
+  }
+  buffer_tree $net $inputs $fanout $master [expr {$level + 1}]
+}
+
+# REGISTERS BY CLOCK
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set by_clock [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [$inst findITerm CLK]]
+  if {$clock eq ""} {
+    error "scan: [$inst getName] has no clock from a port"
+  }
+  dict lappend by_clock $clock [list $inst {*}[location $inst]]
+}
+
+if {[info exists ::cfg(scan.clock_chains.clk)]} {
+  set plan {}
+  foreach key [lsort [array names ::cfg scan.clock_chains.*]] {
+    set clock [string range $key [string length scan.clock_chains.] end]
+    set count $::cfg($key)
+    set first [expr {$clock eq "ring_clk" ? $::cfg(scan.ring_chain) : 0}]
+    lappend plan [list $clock $first $count]
+  }
+} else {
+  set plan [list [list $::cfg(scan.clock) 0 $::cfg(scan.chains)]]
+}
+
+# CHAINS BY LOCATION
+# Each chain takes an equal share of its clock's registers in a strip of the
+# die, climbing the strip's west half and coming back down its east half, so
+# that it starts and ends near the edge of its scan ports.
+foreach entry $plan {
+  lassign $entry clock first count
+  if {![dict exists $by_clock $clock]} {
+    error "scan: no register on clock $clock"
+  }
+  set registers [lsort -real -index 1 [dict get $by_clock $clock]]
+  dict unset by_clock $clock
+  set total [llength $registers]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set strip [lrange $registers [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 10.0 increasing] \
+      [serpentine [lrange $strip $half end] 10.0 decreasing]]
+
+    # A synchronizer's first stage must not end a chain
+    if {[regexp $::cfg(scan.synchronizer_first_stage) [[lindex $order end] getName]]} {
+      for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+        if {![regexp $::cfg(scan.synchronizer_first_stage) [[lindex $order $index] getName]]} {
+          set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+          break
+        }
+      }
+    }
+    stitch_chain $order [expr {$first + $chain}]
+    puts "scan: chain [expr {$first + $chain}] on $clock, [llength $order] registers"
+  }
+}
+if {[dict size $by_clock] > 0} {
+  error "scan: registers on clocks without chains: [dict keys $by_clock]"
+}
+
+# SCAN ENABLE TREE
+set enable_net [[$block findBTerm $::cfg(scan.scan_enable)] getNet]
+$enable_net setDoNotTouch 0
+set scan_enable_buffers {}
+set loads {}
+foreach iterm [$enable_net getITerms] {
+  lappend loads $iterm
+  $iterm disconnect
+}
+buffer_tree $enable_net $loads $::cfg(scan.scan_enable_leaf_fanout) \
+  [[ord::get_db] findMaster $::cfg(scan.scan_enable_buffer)] 0
+$enable_net setDoNotTouch 1
+foreach buffer $scan_enable_buffers {
+  $buffer setDoNotTouch 1
+}
+puts "scan: scan enable drives [llength $loads] pins through a buffer tree"
+global_connect
