@@ -1,0 +1,38 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, newest last, with a record
+of its own beside this file. Slack is at SS with 5% OCV and 30 ps setup
+uncertainty unless the row says otherwise, and comes from the flow's own
+timer; sign-off figures are marked as such. Hold is at FF. Area is standard
+cells and macros of the level itself. A dash means the stage did not produce
+the figure. The commit is that of the RTL; layout runs used the flow as first
+committed in df45864.
+
+============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
+Run                            Level        Stage reached  WNS (ps)  TNS (ps)  Hold    Overflow      DRC   Area (um2)       Commit
+============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
+``plane_count``                model        3 and 4 planes \-        \-        \-      \-            \-    \-               9d28adf
+``first_synthesis``            port group   synthesis      -45.4     -1,013    \-      \-            \-    26,541 cells     df45864
+``first_synthesis``            planes       synthesis      +7.2      0         \-      \-            \-    12,034 cells     df45864
+``first_synthesis``            top          synthesis      +18.2     0         \-      \-            \-    15,828 cells     df45864
+``bench_and_mutants``          slice        RTL            \-        \-        \-      \-            \-    \-               c583634
+``first_placement``            port group   detailed place +54.3     0         \-      \-            \-    54% of core      2806dc3
+``first_placement``            planes       detailed place -11.9     -240.8    \-      \-            \-    5.5% of core     2806dc3
+``first_placement``            top          detailed place -10.8     -20.1     \-      \-            \-    92% with blocks  2806dc3
+``planes_band`` 7.6 um         planes       global route   -181      \-        \-      1,093,460     \-    86% of core      2806dc3
+``planes_band`` 60 um          planes       global route   -2        \-        \-      3,873         \-    8% of core       2806dc3
+``planes_band`` 75 um          planes       global route   -13       \-        \-      85            \-    6% of core       2806dc3
+``planes_band`` 90 um          planes       global route   -12       \-        \-      4             \-    5.5% of core     2806dc3
+============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
+
+Records, each under its own title beside this table:
+
+- Plane count: the reference model at three and four planes, which set
+  ``PLANES`` to 4.
+- First synthesis: cell counts of every level and the planned size.
+- Testbench, reference model, mutants: the bench, its comparison with the
+  reference model, and the first mutant run.
+- First placement: every level placed at full size, and the planes band at
+  four heights.
