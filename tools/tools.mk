@@ -19,3 +19,11 @@ EQUIVALENCE_THREADS := 4
 EQUIVALENCE_BUDGET_S := 1800
 CHECK_EQUIVALENCE := python3 tools/eqcheck_run.py --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET_S) \
                      $(addprefix --liberty ,$(ASAP7_SS_LIBERTY))
+
+# SIMULATION
+SIMULATE_BENCH := SIMULATOR=$(SIMULATOR) bash tools/bench.sh
+COMPARE_MODEL := SIMULATOR=$(SIMULATOR) bash tools/model_compare.sh
+
+# PROJECT SIGN-OFF SCRIPTS
+SIMULATE_NETLIST := env SIMULATOR=$(SIMULATOR) bash tools/simulate.sh
+FLAT_TIMING_SESSION := env ROUTER=$(ROUTER) FLAT_TIMING_THREADS=2 bash tools/flat_timing.sh
