@@ -41,7 +41,7 @@ synth: $(addprefix synth-,$(LEVELS))
 
 # LAYOUT STAGES
 # Each stage of a level's layout, by name, from the layout's make include.
-LAYOUT_STAGES := floorplan grid scan global_place placed global_route
+LAYOUT_STAGES := floorplan grid scan global_place placed cts global_route routed eco final
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),\
   $(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).odb)))
 
@@ -82,6 +82,15 @@ early: $(addprefix early-,$(LEVELS))
 bench:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/bench
 
+# Every bench run in the simulator, and traced runs replayed on the reference model.
+sim-bench:
+	$(SIMULATE_BENCH) $(BUILD)/sim_bench
+
+model-compare:
+	$(COMPARE_MODEL) $(BUILD)/model_compare
+
+.PHONY: sim-bench model-compare
+
 # SIGN-OFF
 # Every level is rebuilt to its final layout and judged, the partitions first,
 # since the top's check of levels reads their runs. The layout's make include
@@ -98,6 +107,121 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 signoff-$(TOP): $(addprefix signoff-,$(PARTITIONS))
 
 signoff: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_SCRIPTS)
+
+# PROJECT SIGN-OFF SCRIPTS
+# Our own checks of what sign-off does not measure. They judge what is built
+# and build nothing, so a missing input fails them. Each level is taken at its
+# final layout where one exists, else at its placement, unless SCRIPTS_STAGE
+# names the stage.
+SCRIPTS_BUILD := $(BUILD)/signoff_scripts
+SIGNOFF_OUT := $(BUILD)/signoff
+script_stage = $(or $(SCRIPTS_STAGE),$(if $(wildcard $(BUILD)/$(1)/final.odb),final,placed))
+script_netlist = $(SCRIPTS_BUILD)/netlists/$(1)/$(call script_stage,$(1)).v
+script_def = $(BUILD)/$(1)/$(call script_stage,$(1)).def
+
+# The router writes each level's netlist afresh from its database.
+$(SCRIPTS_BUILD)/netlists/%.v: FORCE
+	test -f $(BUILD)/$*.odb || { echo "$(BUILD)/$*.odb is missing" >&2; exit 1; }
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(BUILD)/$*.odb $@ > $(basename $@).tcl
+	$(ROUTER) -exit -no_init $(basename $@).tcl > $(basename $@).log 2>&1
+
+scan_shift_run = python3 tests/scan_shift.py $(1) $(2) --out $(or $(3),$(SCRIPTS_BUILD)/scan_shift/$(1)) --simulate "$(SIMULATE_NETLIST)"
+SCAN_NETLISTS := $(foreach level,$(LEVELS),$(call script_netlist,$(level)))
+
+scan-shift: $(SCAN_NETLISTS)
+	status=0; \
+	$(call scan_shift_run,swf_port_group,$(call script_netlist,swf_port_group)) || status=1; \
+	$(call scan_shift_run,swf_planes,$(call script_netlist,swf_planes)) || status=1; \
+	$(call scan_shift_run,swf_slice,$(SCAN_NETLISTS)) || status=1; \
+	exit $$status
+
+# Four-state runs on the RTL, the synthesized netlists and the netlists of the
+# layouts.
+synth_netlists = $(BUILD)/synth/swf_slice/swf_slice.v $(BUILD)/synth/swf_port_group/swf_port_group.v \
+  $(BUILD)/synth/swf_planes/swf_planes.v
+XCHECK_LAYOUT := $(call script_netlist,swf_slice) $(call script_netlist,swf_port_group) $(call script_netlist,swf_planes)
+
+xcheck: $(XCHECK_LAYOUT)
+	python3 tests/xcheck.py --out $(SCRIPTS_BUILD)/xcheck --simulate "$(SIMULATE_NETLIST)" --design designs/$(TOP).json \
+	  --netlists synth $(synth_netlists) --netlists layout $(XCHECK_LAYOUT)
+
+# Flat timing reads sign-off's netlist and parasitics of every level, or with
+# FLAT_SOURCE=layout the router's own final netlist and parasitics.
+FLAT_SOURCE ?= signoff
+flat_netlist = $(if $(filter layout,$(FLAT_SOURCE)),$(SCRIPTS_BUILD)/netlists/$(1)/final.v,$(SIGNOFF_OUT)/$(1)/layout/final.v)
+flat_spef = $(if $(filter layout,$(FLAT_SOURCE)),$(BUILD)/$(1)/final.spef,$(SIGNOFF_OUT)/$(1)/parasitics/{corner}.spef)
+FLAT_INPUTS = $(foreach level,$(LEVELS),--netlist $(level)=$(call flat_netlist,$(level)) \
+  --parasitics "$(level)=$(call flat_spef,$(level))" --layout $(level)=$(BUILD)/$(level)/final.def \
+  $(if $(filter signoff,$(FLAT_SOURCE)),--report $(level)=$(SIGNOFF_OUT)/$(level)/report.json))
+FLAT_TIMING = python3 tests/flat_timing.py --session "$(FLAT_TIMING_SESSION)" $(if $(wildcard signoff/pending),--pending signoff/pending)
+
+flat-timing: $(if $(filter layout,$(FLAT_SOURCE)),$(foreach level,$(LEVELS),$(SCRIPTS_BUILD)/netlists/$(level)/final.v))
+	$(FLAT_TIMING) --out $(SCRIPTS_BUILD)/flat_timing $(FLAT_INPUTS)
+
+# Targets that sign-off does not measure, on each level's layout, the flat
+# timing run and the sign-off reports.
+check-targets:
+	python3 tests/check_targets.py --platform $(PLATFORM_DIR) $(if $(wildcard signoff/pending),--pending signoff/pending) \
+	  $(foreach level,$(LEVELS),--def $(level)=$(call script_def,$(level)) --report $(level)=$(SIGNOFF_OUT)/$(level)/report.json \
+	    --final-netlist $(level)=$(call flat_netlist,$(level))) \
+	  $(foreach level,$(PARTITIONS),--abstract $(level)=$(BUILD)/$(level)/abstract/$(level).lef) \
+	  --flat-timing $(SCRIPTS_BUILD)/flat_timing
+
+signoff-scripts:
+	status=0; \
+	for target in scan-shift xcheck flat-timing check-targets; do \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff-scripts: $$target failed"; }; \
+	done; \
+	exit $$status
+
+# Within make signoff the scripts wait for every level's sign-off run.
+signoff: signoff-scripts
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-scripts: $(addprefix signoff-,$(LEVELS))
+endif
+
+# Each script fails on its bad input in tests/cases.
+CASES := $(SCRIPTS_BUILD)/cases
+# A case passes when its check exits with the failure that the case is made
+# for, as the check itself reports it.
+expect_failure = if $(1) > $(CASES)/$(strip $(2)).log 2>&1; then \
+    echo "FAIL case $(strip $(2)): the check passed, log $(CASES)/$(strip $(2)).log"; exit 1; \
+  elif grep -q '^FAIL $(strip $(3))' $(CASES)/$(strip $(2)).log; then \
+    echo "PASS case $(strip $(2)): the check failed as it must"; grep '^FAIL $(strip $(3))' $(CASES)/$(strip $(2)).log; \
+  else echo "FAIL case $(strip $(2)): no failure of $(strip $(3)), log $(CASES)/$(strip $(2)).log"; exit 1; fi
+
+signoff-scripts-cases: $(SCRIPTS_BUILD)/netlists/swf_planes/placed.v $(SCRIPTS_BUILD)/netlists/swf_port_group/placed.v \
+  $(SCRIPTS_BUILD)/netlists/swf_slice/placed.v
+	mkdir -p $(CASES)/check_targets
+	sed -f tests/cases/scan_shift_open_chain.sed $< > $(CASES)/scan_shift_open_chain.v
+	$(call expect_failure,$(call scan_shift_run,swf_planes,$(CASES)/scan_shift_open_chain.v,$(CASES)/scan_shift_open_chain),scan_shift_open_chain,\
+	  scan_shift/swf_planes/chain_0)
+	sed -f tests/cases/scan_shift_stuck_enable.sed $< > $(CASES)/scan_shift_stuck_enable.v
+	$(call expect_failure,$(call scan_shift_run,swf_planes,$(CASES)/scan_shift_stuck_enable.v,$(CASES)/scan_shift_stuck_enable),\
+	  scan_shift_stuck_enable,scan_shift/swf_planes/chain_0)
+	sed -f tests/cases/xcheck_drain_without_reset.sed rtl/swf_egress.sv > $(CASES)/swf_egress.sv
+	$(call expect_failure,python3 tests/xcheck.py --out $(CASES)/xcheck --simulate "$(SIMULATE_NETLIST)" \
+	  --design designs/$(TOP).json --replace rtl/swf_egress.sv=$(CASES)/swf_egress.sv,xcheck_drain_without_reset,xcheck/rtl)
+	$(call expect_failure,$(FLAT_TIMING) --out $(CASES)/flat_timing \
+	  $(shell cat tests/cases/flat_timing_without_parasitics.args),flat_timing_without_parasitics,flat_timing/func/SS/annotation)
+	sed -f tests/cases/check_targets_wide_channel.sed $(BUILD)/swf_slice/placed.def > $(CASES)/check_targets/swf_slice.def
+	$(call expect_failure,python3 tests/check_targets.py --platform $(PLATFORM_DIR) \
+	  $(foreach level,$(PARTITIONS),--def $(level)=$(BUILD)/$(level)/placed.def \
+	    --abstract $(level)=$(BUILD)/$(level)/abstract/$(level).lef) \
+	  --def swf_slice=$(CASES)/check_targets/swf_slice.def \
+	  $(foreach level,$(LEVELS),--report $(level)=tests/cases/check_targets_ir/$(level).json),check_targets_wide_channel,\
+	  check_targets/swf_slice/channels)
+	$(call expect_failure,python3 tests/check_targets.py --platform $(PLATFORM_DIR) \
+	  $(foreach level,$(PARTITIONS),--def $(level)=$(BUILD)/$(level)/placed.def \
+	    --abstract $(level)=$(BUILD)/$(level)/abstract/$(level).lef) \
+	  --def swf_slice=$(BUILD)/swf_slice/placed.def \
+	  $(foreach level,$(LEVELS),--report $(level)=tests/cases/check_targets_ir/$(level).json),check_targets_ir_over,\
+	  check_targets/ir_drop:)
+
+FORCE:
+
+.PHONY: scan-shift xcheck flat-timing check-targets signoff-scripts signoff-scripts-cases FORCE
 
 # CONTINUOUS INTEGRATION
 ci:

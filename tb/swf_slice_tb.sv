@@ -107,6 +107,7 @@ module swf_slice_tb;
   int cells_left [PORTS];
   bit cut_sweep [PORTS];
   bit restart_on_reset [PORTS];
+  int egress_level [PORTS];
 
   // GENERATOR STATE
   cell_t offered_cell [PORTS];
@@ -243,6 +244,9 @@ module swf_slice_tb;
   function automatic void generate_next(logic [15:0] accepted, bit restart_window);
     for (int port = 0; port < PORTS; port++) begin
       drive_ready[port] = chance(ready_percent[port]);
+      if (egress_level[port] >= 0) begin
+        drive_ready[port] = model.egress_depth(port) > egress_level[port];
+      end
 
       if (accepted[port]) begin
         if (offer_stray[port]) begin
@@ -769,6 +773,7 @@ module swf_slice_tb;
       dest_fixed[port] = dest;
       dest_allowed[port] = '1;
       cells_left[port] = -1;
+      egress_level[port] = -1;
     end
   endtask
 
@@ -802,6 +807,7 @@ module swf_slice_tb;
     int waited = 0;
     for (int port = 0; port < PORTS; port++) begin
       cells_left[port] = 0;
+      egress_level[port] = -1;
       stray_percent[port] = 0;
       cut_percent[port] = 0;
       if (ready_percent[port] < 50) begin
@@ -1027,6 +1033,13 @@ module swf_slice_tb;
     end
     cycles(500);
     drain(3000);
+
+    // A read leaves a high-water mark as it is, so a second read long after
+    // the first still finds every mark of the idle slice.
+    read_all_registers();
+    ring_cycles(20);
+    read_all_registers();
+
     for (int port = 0; port < 4; port++) begin
       ring_write(4 * port + 2, 1);
       ring_write(4 * port + 3, 1);
@@ -1074,6 +1087,53 @@ module swf_slice_tb;
     end
     cycles(300);
     drain(2500);
+
+    // Four egress ports at a time held near full. Each takes the cells of
+    // four ingress ports whose headers meet only at its own output, so every
+    // plane brings it a cell in every slot and the free count alone decides.
+    for (int round = 0; round < 4; round++) begin
+      traffic(100, 100);
+      for (int port = 0; port < PORTS; port++) begin
+        dest_fixed[port] = round + 4 * (port / 4);
+        cells_left[port] = 25;
+      end
+      while (model.slot_cycle != 0) begin
+        cycles(1);
+      end
+
+      // The drain runs above 24 cells and stops in every fourth slot, so the
+      // free count takes every value from 0 to 4.
+      for (int slot = 0; slot < 36; slot++) begin
+        for (int port = round; port < PORTS; port += 4) begin
+          egress_level[port] = slot % 4 == 3 ? DEPTH : 24;
+        end
+        cycles(SLOT);
+      end
+      drain(1500);
+    end
+    check_gate_coverage();
+  endtask
+
+  // Every egress port must have had attempts refused at free counts 1, 2
+  // and 3, and in a slot where the drain freed entries after t = 11.
+  task automatic check_gate_coverage();
+    $write("hot spot: refusals at free counts 1, 2, 3 and late room by port:");
+    for (int port = 0; port < PORTS; port++) begin
+      $write(" %0d/%0d/%0d/%0d", model.gate_refusals[port][1], model.gate_refusals[port][2],
+             model.gate_refusals[port][3], model.late_room_refusals[port]);
+    end
+    $display("");
+    for (int port = 0; port < PORTS; port++) begin
+      for (int free = 1; free < PLANES; free++) begin
+        if (model.gate_refusals[port][free] == 0) begin
+          fail($sformatf("hot spot: egress %0d never refused a cell at a free count of %0d", port, free));
+        end
+      end
+      if (model.late_room_refusals[port] == 0) begin
+        fail($sformatf("hot spot: egress %0d never refused a cell after the drain freed entries late in a slot",
+                       port));
+      end
+    end
   endtask
 
   task automatic test_framing();
@@ -1246,6 +1306,8 @@ module swf_slice_tb;
     drain(2500);
     ring_cycles(30);
     read_all_registers();
+    ring_cycles(20);
+    read_all_registers();
 
     // Writes to read-only registers
     for (int port = 0; port < PORTS; port++) begin
@@ -1359,6 +1421,7 @@ module swf_slice_tb;
       cells_left[port] = -1;
       cut_sweep[port] = 0;
       restart_on_reset[port] = 0;
+      egress_level[port] = -1;
       offered_cell[port] = '0;
       offered_beat[port] = 0;
       has_cell[port] = 0;

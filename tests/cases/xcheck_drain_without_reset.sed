@@ -1,0 +1,2 @@
+# The egress drain's word flags lose their reset, so egress_valid follows unknown state.
+s/^      full <= 2'b00;$/      full <= full;/
