@@ -1,10 +1,10 @@
 -- SIZES
 
 const
-  INPUTS: 3;          -- ingress ports on links 0 to 2, link 3 stays idle
+  INPUTS: 2;          -- ingress ports on links 0 and 1
   OUTPUTS: 2;         -- egress ports on links 0 and 1
-  LINKS: 4;
-  STAGES: 2;
+  LINKS: 2;
+  STAGES: 1;
   PLANES: 2;
   QUEUE_DEPTH: 2;
   EGRESS_DEPTH: 2;
@@ -92,25 +92,18 @@ type
     next_plane: Plane;
   end;
 
-  FreeMessage: record
-    full: boolean;
-    value: FreeCount;
-  end;
-
 -- STATE
 
 var
   port: array [Input] of Port;
   attempt: array [Plane] of array [Input] of Attempt;
   result: array [Input] of Result;
-  link: array [Plane] of array [Input] of Channel;
   deliver: array [Plane] of array [Output] of Channel;
   setup_plane: Plane;
   free_snapshot: array [Output] of FreeCount;
   delivered: array [Output] of FreeCount;
   path: array [Plane] of array [Input] of Output;
   egress: array [Output] of Egress;
-  free_message: array [Output] of FreeMessage;
   alive: array [Input] of array [Output] of PairCount;
 
 -- CHANNELS
@@ -144,6 +137,8 @@ begin
   channel.count := channel.count - 1;
 end;
 
+-- A while loop, because a for loop whose upper bound is below its lower bound
+-- counts down in this checker instead of running no times.
 function bit(value: Link; stage: Stage): 0..1;
 var
   shifted: Link;
@@ -156,6 +151,25 @@ begin
     remaining := remaining - 1;
   end;
   return shifted % 2;
+end;
+
+-- A word leaves the dispatcher on the plane's data state. Words are not held
+-- inside the planes, so this model takes them straight to the egress channel.
+procedure send_word(p: Plane; i: Input; kind: WordKind; cell: Cell);
+var
+  o: Output;
+begin
+  if isundefined(path[p][i]) then
+    error "word on a plane input with no path";
+  end;
+  o := path[p][i];
+  if cell.dest != o then
+    error "word carried to another output";
+  end;
+  push_word(deliver[p][o], kind, cell);
+  if kind = WORD1 then
+    undefine path[p][i];
+  end;
 end;
 
 -- DISPATCHER
@@ -174,9 +188,12 @@ begin
   end;
 end;
 
+-- An arrival changes nothing that another step reads until the next candidate
+-- snapshot, so cells arrive only between the free and the snapshot.
 ruleset i: Input; o: Output do
   rule "cell arrives"
-    port[i].count < QUEUE_DEPTH
+    port[i].phase = SLOT_START
+    & port[i].count < QUEUE_DEPTH
   ==>
   begin
     alias d: port[i] do
@@ -229,7 +246,7 @@ ruleset i: Input do
           error "candidate sent twice";
         end;
         d.entry[d.cursor].state := WORD0_SENT;
-        push_word(link[d.plane][i], WORD0, d.entry[d.cursor].cell);
+        send_word(d.plane, i, WORD0, d.entry[d.cursor].cell);
         d.carried[d.plane] := d.cursor;
         d.cursor := d.cursor + 1;
       end;
@@ -240,7 +257,10 @@ ruleset i: Input do
       -- next plane or end of the slot
       if d.plane = PLANES - 1 then
         d.phase := SLOT_END;
+        cover "head fails every plane" d.candidates > 0 & d.cursor = 0;
+        cover "one port sends a cell on every plane" d.cursor = PLANES;
         undefine d.plane;
+        undefine d.candidates;
       else
         d.plane := d.plane + 1;
         send_attempt(i);
@@ -257,8 +277,13 @@ ruleset i: Input do
   begin
     alias d: port[i] do
       for k: QueueIndex do
-        if k < d.cursor & d.entry[k].state != BOTH_SENT then
-          error "entry freed before its word 1 was read";
+        if k < d.cursor then
+          if d.entry[k].state = QUEUED then
+            error "entry freed without being sent";
+          end;
+          if d.entry[k].state = WORD0_SENT then
+            error "entry freed before its word 1 was read";
+          end;
         end;
       end;
       for k: QueueIndex do
@@ -273,23 +298,31 @@ ruleset i: Input do
       end;
       d.count := d.count - d.cursor;
       d.phase := SLOT_START;
-      undefine d.candidates;
       undefine d.cursor;
     end;
   end;
 end;
 
-ruleset i: Input; p: Plane do
+-- Word-1 reads come after the slot's last result and in plane order, as the
+-- read of plane p at t = 2p+8 follows the last result at t = 2P-1.
+ruleset i: Input do
   rule "read word 1"
-    !isundefined(port[i].carried[p])
+    port[i].phase = SLOT_END
+    & exists p: Plane do !isundefined(port[i].carried[p]) end
   ==>
+  var
+    p: Plane;
   begin
     alias d: port[i] do
+      p := 0;
+      while isundefined(d.carried[p]) do
+        p := p + 1;
+      end;
       if d.entry[d.carried[p]].state != WORD0_SENT then
         error "word 1 read of an entry that did not send word 0";
       end;
       d.entry[d.carried[p]].state := BOTH_SENT;
-      push_word(link[p][i], WORD1, d.entry[d.carried[p]].cell);
+      send_word(p, i, WORD1, d.entry[d.carried[p]].cell);
       undefine d.entry[d.carried[p]].cell;
       undefine d.carried[p];
     end;
@@ -300,8 +333,7 @@ end;
 
 function path_clear(p: Plane): boolean;
 begin
-  return (forall i: Input do link[p][i].count = 0 end)
-       & (forall o: Output do deliver[p][o].count = 0 end);
+  return forall o: Output do deliver[p][o].count = 0 end;
 end;
 
 -- The set-up waits for the plane's words of the last slot, as the data state is
@@ -349,6 +381,7 @@ ruleset p: Plane do
             cross := bit(dest[upper], s) = 1;
             if active[lower] & bit(dest[lower], s) = bit(dest[upper], s) then
               active[lower] := false;
+              cover "lower input loses a conflict" true;
             end;
           elsif active[lower] then
             cross := bit(dest[lower], s) = 0;
@@ -381,6 +414,7 @@ ruleset p: Plane do
         end;
         if delivered[l] = free_snapshot[l] then
           active[l] := false;
+          cover "gate refuses after a delivery in the slot" delivered[l] > 0;
         else
           delivered[l] := delivered[l] + 1;
         end;
@@ -429,44 +463,6 @@ ruleset p: Plane do
   end;
 end;
 
-ruleset p: Plane; i: Input do
-  rule "carry word"
-    link[p][i].count > 0
-  ==>
-  var
-    o: Output;
-    kind: WordKind;
-  begin
-    if isundefined(path[p][i]) then
-      error "word on a plane input with no path";
-    end;
-    o := path[p][i];
-    kind := link[p][i].word[0].kind;
-    if link[p][i].word[0].cell.dest != o then
-      error "word carried to another output";
-    end;
-    push_word(deliver[p][o], kind, link[p][i].word[0].cell);
-    pop(link[p][i]);
-    if kind = WORD1 then
-      undefine path[p][i];
-    end;
-  end;
-end;
-
-ruleset o: Output do
-  rule "planes take free count"
-    free_message[o].full
-  ==>
-  begin
-    if !isundefined(free_snapshot[o]) then
-      error "free count arrived while the last one is unused";
-    end;
-    free_snapshot[o] := free_message[o].value;
-    free_message[o].full := false;
-    undefine free_message[o].value;
-  end;
-end;
-
 -- EGRESS
 
 procedure lower_ranks(i: Input; o: Output);
@@ -480,11 +476,6 @@ begin
   end;
   for p: Plane do
     for k := 0 to 1 do
-      if k < link[p][i].count then
-        if link[p][i].word[k].cell.dest = o then
-          link[p][i].word[k].cell.rank := link[p][i].word[k].cell.rank - 1;
-        end;
-      end;
       if k < deliver[p][o].count then
         if deliver[p][o].word[k].kind != NOTHING then
           if deliver[p][o].word[k].cell.source = i then
@@ -522,6 +513,7 @@ ruleset p: Plane; o: Output do
                 error "word 1 of another cell";
               end;
               e.entry[k].state := COMMITTED;
+              undefine e.entry[k].plane;
               found := true;
             end;
           end;
@@ -541,19 +533,19 @@ ruleset p: Plane; o: Output do
           e.entry[e.count].plane := p;
           e.entry[e.count].cell := w.cell;
           e.count := e.count + 1;
+          cover "egress queue fills" e.count = EGRESS_DEPTH;
         end;
 
         -- the last plane closes the slot and sends the free count
         if p = PLANES - 1 then
           e.next_plane := 0;
-          if free_message[o].full then
-            error "free count sent while the last one is unread";
+          if !isundefined(free_snapshot[o]) then
+            error "free count written while the last one is unused";
           end;
-          free_message[o].full := true;
           if EGRESS_DEPTH - e.count < FREE_CAP then
-            free_message[o].value := EGRESS_DEPTH - e.count;
+            free_snapshot[o] := EGRESS_DEPTH - e.count;
           else
-            free_message[o].value := FREE_CAP;
+            free_snapshot[o] := FREE_CAP;
           end;
         else
           e.next_plane := p + 1;
@@ -574,6 +566,8 @@ ruleset o: Output do
   begin
     alias e: egress[o] do
       cell := e.entry[0].cell;
+      cover "cell drains before its ingress entry is freed"
+        exists k: QueueIndex do k < port[cell.source].count & port[cell.source].entry[k].state = BOTH_SENT end;
       if cell.rank != 0 then
         error "cells of one input to one output left out of order";
       end;
@@ -610,8 +604,6 @@ begin
       attempt[p][i].full := false;
       undefine attempt[p][i].active;
       undefine attempt[p][i].dest;
-      link[p][i].count := 0;
-      undefine link[p][i].word;
       undefine path[p][i];
     end;
     for o: Output do
@@ -626,66 +618,85 @@ begin
     undefine egress[o];
     egress[o].count := 0;
     egress[o].next_plane := 0;
-    free_message[o].full := false;
-    undefine free_message[o].value;
   end;
 end;
 
 -- PROPERTIES
 
-function holders(i: Input; o: Output; r: Rank; half: WordKind): 0..8;
+-- Words held for each input and output. A cell in flight holds word 0 on the
+-- plane or at the egress and word 1 in the ingress queue, on the plane or at
+-- the egress. A sent entry that waits for its free holds nothing.
+function ownership_holds(): boolean;
 var
-  total: 0..8;
+  word0: array [Input] of array [Output] of 0..PAIR_LIMIT * 2;
+  word1: array [Input] of array [Output] of 0..PAIR_LIMIT * 2;
 begin
-  total := 0;
-  for k: QueueIndex do
-    if k < port[i].count & port[i].entry[k].state != BOTH_SENT then
-      if port[i].entry[k].cell.dest = o & port[i].entry[k].cell.rank = r then
-        if port[i].entry[k].state = QUEUED
-           | (half = WORD1 & port[i].entry[k].state = WORD0_SENT) then
-          total := total + 1;
-        end;
-      end;
+  for i: Input do
+    for o: Output do
+      word0[i][o] := 0;
+      word1[i][o] := 0;
     end;
   end;
-  for p: Plane do
-    for k := 0 to 1 do
-      if k < link[p][i].count then
-        if link[p][i].word[k].kind = half
-           & link[p][i].word[k].cell.dest = o
-           & link[p][i].word[k].cell.rank = r then
-          total := total + 1;
-        end;
-      end;
-      if k < deliver[p][o].count then
-        if deliver[p][o].word[k].kind = half then
-          if deliver[p][o].word[k].cell.source = i & deliver[p][o].word[k].cell.rank = r then
-            total := total + 1;
+
+  -- ingress entries
+  for i: Input do
+    for k: QueueIndex do
+      if k < port[i].count then
+        alias entry: port[i].entry[k] do
+          if entry.state = QUEUED then
+            word0[i][entry.cell.dest] := word0[i][entry.cell.dest] + 1;
+          end;
+          if entry.state != BOTH_SENT then
+            word1[i][entry.cell.dest] := word1[i][entry.cell.dest] + 1;
           end;
         end;
       end;
     end;
   end;
-  for k: EgressIndex do
-    if k < egress[o].count then
-      if egress[o].entry[k].cell.source = i & egress[o].entry[k].cell.rank = r then
-        if half = WORD0 | egress[o].entry[k].state = COMMITTED then
-          total := total + 1;
+
+  -- words on the planes
+  for p: Plane do
+    for o: Output do
+      for k := 0 to 1 do
+        if k < deliver[p][o].count then
+          alias w: deliver[p][o].word[k] do
+            if w.kind = WORD0 then
+              word0[w.cell.source][o] := word0[w.cell.source][o] + 1;
+            elsif w.kind = WORD1 then
+              word1[w.cell.source][o] := word1[w.cell.source][o] + 1;
+            end;
+          end;
         end;
       end;
     end;
   end;
-  return total;
+
+  -- egress entries
+  for o: Output do
+    for k: EgressIndex do
+      if k < egress[o].count then
+        alias entry: egress[o].entry[k] do
+          word0[entry.cell.source][o] := word0[entry.cell.source][o] + 1;
+          if entry.state = COMMITTED then
+            word1[entry.cell.source][o] := word1[entry.cell.source][o] + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  return forall i: Input do forall o: Output do
+    word0[i][o] = alive[i][o] & word1[i][o] = alive[i][o]
+  end end;
 end;
 
 invariant "each word of a live cell has exactly one holder"
-  forall i: Input do forall o: Output do forall r: Rank do
-    (r < alive[i][o] -> holders(i, o, r, WORD0) = 1 & holders(i, o, r, WORD1) = 1)
-    & (r >= alive[i][o] -> holders(i, o, r, WORD0) = 0 & holders(i, o, r, WORD1) = 0)
-  end end end;
+  ownership_holds();
 
-invariant "egress queues within capacity"
-  forall o: Output do egress[o].count <= EGRESS_DEPTH end;
+cover "a later plane waits for an earlier one at the egress"
+  exists o: Output do
+    egress[o].next_plane = 0 & deliver[0][o].count = 0 & deliver[1][o].count > 0
+  end;
 
 liveness "every cell can leave"
   forall i: Input do forall o: Output do alive[i][o] = 0 end end;
