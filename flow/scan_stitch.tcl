@@ -70,42 +70,69 @@ proc output_net {iterm name} {
   return $net
 }
 
-# Threads one chain from its scan input port through the registers in order.
-# Loads that the port already had, such as a partition's scan input, move to
-# the end of the chain; otherwise the chain ends on its scan output port.
-proc stitch_chain {registers index} {
+proc chain_ports {index} {
   set in_bterm [$::block findBTerm [port_bit $::cfg(scan.scan_in) $index]]
   set out_bterm [$::block findBTerm [port_bit $::cfg(scan.scan_out) $index]]
   if {$in_bterm eq "NULL" || $out_bterm eq "NULL"} {
     error "scan: chain $index has no scan_in or scan_out port"
+  }
+  return [list $in_bterm $out_bterm]
+}
+
+# The net that a chain's own registers start from. A chain that passes through
+# a partition starts at the partition's scan output, so that the partition's
+# segment comes first and the chain ends on a register of this level near its
+# scan output port. Any other chain starts at its scan input port.
+proc chain_head {in_bterm out_bterm} {
+  set old [$out_bterm getNet]
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        return $old
+      }
+    }
   }
   set head [$in_bterm getNet]
   if {$head eq "NULL"} {
     set head [odb::dbNet_create $::block [$in_bterm getName]]
     $in_bterm connect $head
   }
-  set downstream {}
-  foreach iterm [$head getITerms] {
-    lappend downstream $iterm
-    $iterm disconnect
+  return $head
+}
+
+# Where a net is driven from: a partition's pin or the port, in microns.
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    }
   }
+  return [port_location [lindex [$net getBTerms] 0]]
+}
+
+proc port_location {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Threads one chain through the registers in order, from its head to its scan
+# output port.
+proc stitch_chain {registers index} {
+  lassign [chain_ports $index] in_bterm out_bterm
+  set head [chain_head $in_bterm $out_bterm]
+  set old [$out_bterm getNet]
+  $out_bterm disconnect
 
   set previous $head
   foreach inst $registers {
     [$inst findITerm SI] connect $previous
     set previous [output_net [$inst findITerm QN] "[$inst getName]_scan"]
   }
-
-  if {[llength $downstream] > 0} {
-    foreach iterm $downstream {
-      $iterm connect $previous
-    }
-    return
-  }
-  set old [$out_bterm getNet]
-  $out_bterm disconnect
   $out_bterm connect $previous
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+
+  # The tie that held an unstitched scan output low goes with its net
+  if {$old ne "NULL" && $old ne $head && [llength [$old getBTerms]] == 0} {
     foreach iterm [$old getITerms] {
       set inst [$iterm getInst]
       if {[string match TIE* [[$inst getMaster] getName]]} {
@@ -146,14 +173,15 @@ proc buffer_tree {net loads fanout master level} {
     }
     set name "scan_enable_${level}_$count"
     set buffer [odb::dbInst_create $::block $master $name]
-    set leaf [odb::dbNet_create $::block $name]
+    # A net may not share its buffer's name, or a netlist reader takes the
+    # two for one object.
+    set leaf [odb::dbNet_create $::block "${name}_net"]
     [$buffer findITerm Y] connect $leaf
     foreach iterm $group {
       $iterm connect $leaf
     }
     $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
     $buffer setPlacementStatus PLACED
-    lappend ::scan_enable_buffers $buffer
     lappend inputs [$buffer findITerm A]
     incr count
   }
@@ -188,34 +216,52 @@ if {[info exists ::cfg(scan.clock_chains.clk)]} {
 }
 
 # CHAINS BY LOCATION
-# Each chain takes an equal share of its clock's registers in a strip of the
-# die, climbing the strip's west half and coming back down its east half, so
-# that it starts and ends near the edge of its scan ports.
+# Each chain ends on the register nearest its scan output port that is not a
+# synchronizer's first stage. The rest of its clock's registers are shared out
+# in strips of the die by x, and each chain runs through its strip in bands of
+# 10 um, starting with the band nearest its head.
 foreach entry $plan {
   lassign $entry clock first count
   if {![dict exists $by_clock $clock]} {
     error "scan: no register on clock $clock"
   }
-  set registers [lsort -real -index 1 [dict get $by_clock $clock]]
+  set registers [dict get $by_clock $clock]
   dict unset by_clock $clock
+
+  set tails {}
+  set starts {}
+  for {set chain $first} {$chain < $first + $count} {incr chain} {
+    lassign [chain_ports $chain] in_bterm out_bterm
+    lappend starts [driver_location [chain_head $in_bterm $out_bterm]]
+    lassign [port_location $out_bterm] port_x port_y
+    set nearest -1
+    set nearest_distance 0.0
+    set index 0
+    foreach item $registers {
+      lassign $item inst x y
+      set distance [expr {hypot($x - $port_x, $y - $port_y)}]
+      if {($nearest < 0 || $distance < $nearest_distance) &&
+          ![regexp $::cfg(scan.synchronizer_first_stage) [$inst getName]]} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    lappend tails [lindex $registers $nearest 0]
+    set registers [lreplace $registers $nearest $nearest]
+  }
+
+  set registers [lsort -real -index 1 $registers]
   set total [llength $registers]
   for {set chain 0} {$chain < $count} {incr chain} {
     set strip [lrange $registers [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 10.0 increasing] \
-      [serpentine [lrange $strip $half end] 10.0 decreasing]]
-
-    # A synchronizer's first stage must not end a chain
-    if {[regexp $::cfg(scan.synchronizer_first_stage) [[lindex $order end] getName]]} {
-      for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-        if {![regexp $::cfg(scan.synchronizer_first_stage) [[lindex $order $index] getName]]} {
-          set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-          break
-        }
-      }
-    }
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap item $strip {lindex $item 2}]] / max(1, [llength $strip])}]
+    set start_y [lindex $starts $chain 1]
+    set order [serpentine $strip 10.0 [expr {$start_y > $middle_y ? "decreasing" : "increasing"}]]
+    lappend order [lindex $tails $chain]
     stitch_chain $order [expr {$first + $chain}]
-    puts "scan: chain [expr {$first + $chain}] on $clock, [llength $order] registers"
+    puts [format "scan: chain %d on %s, %d registers, ends on %s" [expr {$first + $chain}] $clock \
+      [llength $order] [[lindex $order end] getName]]
   }
 }
 if {[dict size $by_clock] > 0} {
@@ -225,7 +271,6 @@ if {[dict size $by_clock] > 0} {
 # SCAN ENABLE TREE
 set enable_net [[$block findBTerm $::cfg(scan.scan_enable)] getNet]
 $enable_net setDoNotTouch 0
-set scan_enable_buffers {}
 set loads {}
 foreach iterm [$enable_net getITerms] {
   lappend loads $iterm
@@ -233,9 +278,5 @@ foreach iterm [$enable_net getITerms] {
 }
 buffer_tree $enable_net $loads $::cfg(scan.scan_enable_leaf_fanout) \
   [[ord::get_db] findMaster $::cfg(scan.scan_enable_buffer)] 0
-$enable_net setDoNotTouch 1
-foreach buffer $scan_enable_buffers {
-  $buffer setDoNotTouch 1
-}
 puts "scan: scan enable drives [llength $loads] pins through a buffer tree"
 global_connect

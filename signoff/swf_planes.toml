@@ -6,6 +6,13 @@ synth = "build/synth/swf_planes/swf_planes.v"
 def = "build/swf_planes/final.def"
 gds = "build/swf_planes/final.gds"
 
+# MEMORIES
+# The planes are tested where they stand, by the top's bench, whose port
+# groups hold the SRAMs.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/sim/fakeram7_64x256.sv"]
+
 # MODES
 [[mode]]
 name = "func"
