@@ -25,6 +25,7 @@ Run                            Level        Stage reached  WNS (ps)  TNS (ps)  H
 ``planes_band`` 60 um          planes       global route   -2        \-        \-      3,873         \-    8% of core       2806dc3
 ``planes_band`` 75 um          planes       global route   -13       \-        \-      85            \-    6% of core       2806dc3
 ``planes_band`` 90 um          planes       global route   -12       \-        \-      4             \-    5.5% of core     2806dc3
+``planes_first_signoff``       planes       sign-off       +42.2 (1) 0         +10.0   \-            0     2,748 + 0 macro  7ce3f05
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 
 Records, each under its own title beside this table:
@@ -36,3 +37,6 @@ Records, each under its own title beside this table:
   reference model, and the first mutant run.
 - First placement: every level placed at full size, and the planes band at
   four heights.
+- First sign-off of the planes: the whole sign-off run on the routed planes.
+
+(1) Sign-off's own figure.
