@@ -79,8 +79,12 @@ early-%: $(BUILD)/synth/$$*/$$*.v
 early: $(addprefix early-,$(LEVELS))
 
 # BENCH
+# The bench's runs and its mutants through sign-off. Coverage joins them at RTL
+# freeze.
+BENCH_CHECKS := lock,design,bench,mutants
+
 bench:
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/bench
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --only $(BENCH_CHECKS) --out $(BUILD)/bench
 
 # Every bench run in the simulator, and traced runs replayed on the reference model.
 sim-bench:
@@ -225,7 +229,7 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 ci:
-	bash .ci/run
+	bash tests/ci.sh
 
 # PROTOCOL MODEL
 ifeq ($(wildcard model/murphi/model.mk),)

@@ -3,15 +3,6 @@ set -u
 cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-# PACKAGES
-missing=()
-for pair in make:make python3:python3 /usr/bin/time:time; do
-  command -v "${pair%%:*}" > /dev/null || missing+=("${pair#*:}")
-done
-if [ ${#missing[@]} -gt 0 ]; then
-  apt-get update -qq && apt-get install -y -qq "${missing[@]}"
-fi
-
 logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -42,7 +33,9 @@ step() {
 # level's constraints are held to its limits.
 placed_netlist=build/equivalence/netlists/swf_port_group/placed.v
 
-step bench make bench
+step bench make bench SIGNOFF_RUN="signoff run -j 12"
+step sim-bench make sim-bench
+step model-compare make model-compare
 step synth-swf_port_group make synth-swf_port_group
 step place-swf_port_group make placed-swf_port_group
 step equivalence-swf_port_group make equivalence-swf_port_group \
