@@ -445,6 +445,11 @@ module swf_slice_tb;
         reset_cut_ingress += board.ingress_in_cell[port];
         reset_cut_egress += board.egress_in_cell[port];
       end
+    end
+
+    // Beats seen before the first reset has acted come from an arbitrary start
+    // state, so the scoreboard is cleared in every cycle of a reset.
+    if (!model.known() || model.in_reset) begin
       board.core_reset();
       for (int port = 0; port < PORTS; port++) begin
         last_complete_slot[port] = -1;
