@@ -1192,6 +1192,8 @@ module swf_slice_tb;
   endtask
 
   task automatic test_disable();
+    // Ports 0, 6, 13 and 11 stand at local places 0, 1, 2 and 3 of their groups.
+    int off_ports [4] = '{6, 0, 13, 11};
     int carried_before [PORTS];
     longint start_slot;
     if (trace) begin
@@ -1206,17 +1208,21 @@ module swf_slice_tb;
     ready_percent[2] = 0;
     cycles(500);
 
-    // Disable port 6 with cells queued
+    // Disable one port at each place of its port group, port 6 with cells queued
     model_exact = 0;
-    egress_exempt[6] = 1;
-    board.losable_dest[6] = 1;
-    board.mark_losable(6);
-    ring_write(4 * 6, 0);
-    ring_read(4 * 6);
+    foreach (off_ports[index]) begin
+      egress_exempt[off_ports[index]] = 1;
+      board.losable_dest[off_ports[index]] = 1;
+      board.mark_losable(off_ports[index]);
+      ring_write(4 * off_ports[index], 0);
+      ring_read(4 * off_ports[index]);
+    end
     ring_wait();
     ring_cycles(3);
-    check_ingress_disabled[6] = 1;
-    check_egress_disabled[6] = 1;
+    foreach (off_ports[index]) begin
+      check_ingress_disabled[off_ports[index]] = 1;
+      check_egress_disabled[off_ports[index]] = 1;
+    end
     ready_percent[2] = 100;
     ready_percent[6] = 50;
     for (int port = 0; port < PORTS; port++) begin
@@ -1226,25 +1232,33 @@ module swf_slice_tb;
     cycles(900);
     for (int port = 0; port < PORTS; port++) begin
       int carried = board.accepted[port] - carried_before[port];
-      if (port != 6 && carried * 4 < model.slot_number - start_slot) begin
-        fail($sformatf("disable: port %0d carried %0d cells in %0d slots while port 6 was disabled", port,
+      bit off = 0;
+      foreach (off_ports[index]) begin
+        off |= (off_ports[index] == port);
+      end
+      if (!off && carried * 4 < model.slot_number - start_slot) begin
+        fail($sformatf("disable: port %0d carried %0d cells in %0d slots while ports were disabled", port,
                        carried, model.slot_number - start_slot));
       end
-      if (port == 6 && carried > 1) begin
-        fail($sformatf("disable: disabled port 6 accepted %0d cells", carried));
+      if (off && carried > 1) begin
+        fail($sformatf("disable: disabled port %0d accepted %0d cells", port, carried));
       end
     end
 
-    // Enable port 6 again
-    check_ingress_disabled[6] = 0;
-    check_egress_disabled[6] = 0;
-    ring_write(4 * 6, 1);
-    ring_read(4 * 6);
+    // Enable them again
+    foreach (off_ports[index]) begin
+      check_ingress_disabled[off_ports[index]] = 0;
+      check_egress_disabled[off_ports[index]] = 0;
+      ring_write(4 * off_ports[index], 1);
+      ring_read(4 * off_ports[index]);
+    end
     ring_wait();
     ring_cycles(3);
-    board.losable_dest[6] = 0;
-    egress_exempt[6] = 0;
-    model.set_enable(6, 1);
+    foreach (off_ports[index]) begin
+      board.losable_dest[off_ports[index]] = 0;
+      egress_exempt[off_ports[index]] = 0;
+      model.set_enable(off_ports[index], 1);
+    end
     ready_percent[6] = 70;
     cycles(600);
     drain(2500);
