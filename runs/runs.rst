@@ -26,6 +26,7 @@ Run                            Level        Stage reached  WNS (ps)  TNS (ps)  H
 ``planes_band`` 75 um          planes       global route   -13       \-        \-      85            \-    6% of core       2806dc3
 ``planes_band`` 90 um          planes       global route   -12       \-        \-      4             \-    5.5% of core     2806dc3
 ``planes_first_signoff``       planes       sign-off       +42.2 (1) 0         +10.0   \-            0     2,748 + 0 macro  7ce3f05
+``port_group_first_signoff``   port group   sign-off       -0.18 (1) -0.18     +9.7    \-            0     7,430 + 8 SRAMs  7ce3f05
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 
 Records, each under its own title beside this table:
@@ -38,5 +39,7 @@ Records, each under its own title beside this table:
 - First placement: every level placed at full size, and the planes band at
   four heights.
 - First sign-off of the planes: the whole sign-off run on the routed planes.
+- First sign-off of the port group: the whole sign-off run on the routed port
+  group.
 
 (1) Sign-off's own figure.
