@@ -10,8 +10,11 @@ brings its supplies out on M6; the top routes up to M7 and carries power on
 M7 straps under an M8 and M9 mesh.
 
 The settings that the scripts read are in ``flow/settings/``, one file a
-level, arranged by stage of the flow. The figures below come from the first
-full-size placement of each level.
+level, arranged by stage of the flow. The outline figures below come from the
+first full-size placement of each level, and the results of the layouts are
+at the end of these notes. Each stage of the flow saves its database, and is
+redone only when the content of one of its inputs changes, not its date. The
+make include keeps a stamp with the hashes of each stage's inputs.
 
 Outline
 =======
@@ -135,19 +138,25 @@ mirrored, a port's pins in copies 1 and 3 run east to west. The clock, reset,
 scan, slot and setup pins sit on the north edge over the channel between
 port groups 0 and 1.
 
-Midline strip
--------------
+Midline
+-------
 
 With ports 0 to 7 along the north edge and 8 to 15 along the south edge, port
 ``n`` stands in column ``n mod 8``. Stage 2 of each plane pairs ports four
 columns apart, so every one of its elements spans the vertical midline, and
 stage 3 pairs the north and south port of one column and ends the forward
-path in the arrival registers. The registers of both stages (192 in all) are
-held in a region 12 um wide centred on the midline, and their logic follows
-them. The forward path of an attempt then runs from any port to the midline
-and the result runs back, at most about 245 um each way. With stage 3's
-elements on the side of their own column, only the 16 links of stage 2 in each
-plane need to cross the midline.
+path in the arrival registers. The forward path of an attempt runs from any
+port to the registers of stages 2 and 3 and the result runs back, at most
+about 245 um each way. With stage 3's elements on the side of their own
+column, only the 16 links of stage 2 in each plane need to cross the midline.
+
+Timing-driven placement puts the registers of both stages (192 in all) within
+about 45 um of the midline, with their logic around them. We also tried to
+hold them in a fence on the midline. A strip 12 um wide cost the forward half
+of the loop 22 ps at placement (-4.5 against +17.6 ps), and one 100 um wide
+cost 59 ps. The planes therefore go without a fence. The routed forward half
+has +27.6 ps at SS with the 200 ps reserve for the next revision kept in its
+input delay.
 
 Band height
 -----------
@@ -170,7 +179,7 @@ Band (um)     Utilization   Placed WNS   Overflow (tracks)   Usage, worst     Bu
 The busiest spot is the router's estimate of its gcell's demand against what
 detailed routing can fill. At 7.6 um the 2,180 midline wires meet about 150
 horizontal tracks on M4 and M6, and placement repair alone fills the rows to
-86%. From 75 um up the overflow is a few gcells beside the midline strip. We
+86%. From 75 um up the overflow is a few gcells beside the midline. We
 keep the band at 90 um, which leaves 4 tracks of overflow in one spot, and the
 54% target stays a listed miss at 5.5%. Each height's placement picture with
 the overflow markers, and a map of the overflowing gcells, are in
@@ -228,17 +237,175 @@ Scan
 
 Flops are swapped for the kit's scan flops right after the floorplan, and
 chains are stitched by location after a first global placement. Each chain
-takes an equal share of its clock's registers in a strip of the die, climbs
-the west half of the strip and comes back down its east half, so that it
-starts and ends near its scan ports. A synchronizer's first stage never ends
-a chain. ``scan_en`` drives a buffer tree built by location with at most 32
-loads a buffer.
+ends on the register of its clock nearest its scan output port, and a
+synchronizer's first stage is never taken for that place. The rest of the
+clock's registers are shared out in strips of the die by x, and each chain
+runs through its strip in bands of 10 um, starting with the band nearest the
+point where the chain enters. ``scan_en`` drives a buffer tree built by
+location with at most 32 loads a buffer.
+
+At the top, a chain that passes through a partition enters the partition
+first. The top's scan input port drives the partition's scan input, and the
+top's own segment starts at the partition's scan output, near the middle of
+the die, and ends on a top register beside the scan output port on the west
+edge. The last register of every chain on ``clk`` stands 6 to 11 um from its
+port, so the function-mode output budget of ``scan_out`` is no longer spent
+on a wire from a far port group. The ring chain has no partition, and its
+last register is the ring register nearest its port, 20 um away.
 
 ============ ================= ===================================
 Level        Chains            Registers a chain
 ============ ================= ===================================
 port group   4 on clk          3,192 to 3,193
 planes       4 on clk          97 to 98
-top          20 on clk         258 to 259, ahead of a partition
+top          20 on clk         258 to 259, behind a partition
 top          1 on ring_clk     1,071
 ============ ================= ===================================
+
+Clock trees
+===========
+
+Each level builds its own tree on ``clk`` (and the top also on ``ring_clk``)
+after detailed placement. The buffers are SLVT BUFx12 cells, and the wires
+are estimated as M5 (19 ohm/um), not by the platform's clock value of
+51 ohm/um. The tree's skew limit is 25 ps (20 ps in the planes), so that the
+port registers stay within ASAP7's port-skew window of the mean arrival. A
+short tree also matters for its own sake, since the 5% derates on a tree of
+latency L cost every path that enters or leaves a level about 0.1 L. The port
+budgets count from one register's late arrival and end at another's early
+one.
+
+Each partition's tree is built to a stated insertion delay, the mean clock
+arrival at its registers at SS. The clock stage fails if the tree comes out
+more than 20 ps away from it, since the top balances the partitions' clock
+pins by the latency that their timing views give.
+
+================ ============ ================= ================= ==========
+Level            Stated, SS   After the tree,   Routed, SS / FF   Tree skew
+                              SS / FF
+================ ============ ================= ================= ==========
+port group       257 ps       251 / 169 ps      234 / 157 ps      14 ps
+planes           113 ps       115 / 74 ps       122 / 78 ps       4 ps
+top, clk         none         365 / 249 ps      330 / 223 ps      31 ps
+top, ring_clk    none         244 / 166 ps      226 / 153 ps      12 ps
+================ ============ ================= ================= ==========
+
+The figures are the mean arrival at each level's own registers, and the tree
+skew is the tree builder's own figure before routing. The top's tree reaches
+the partitions' clock pins after about 110 to 140 ps, and the views add their
+routed insertion delay to that, so the partitions' registers and the top's
+own meet within the top's skew.
+
+All four port groups are copies of one layout, so their port registers share
+one latency, and the top's tree delivers the clock to the four clock pins at
+one time. The SRAMs' clock pins are taken off the clock before the tree is
+built and then joined to the leaf net whose driver stands nearest each SRAM,
+12 to 19 um away, among the leaves that the SRAM's own clock net grew into
+through the tree's buffers. Leaves behind a clock gate are never taken, since
+an SRAM there would be clocked only while the gate is open. The tree builder
+would otherwise give the SRAMs a macro tree of their own, clocked well before
+the registers around them, and hold repair at their inputs would grow.
+
+After the tree, the flow reads the SDC again with the tree marked as built,
+so that the port budgets count from the registers' mean clock arrival, and
+then repairs setup and hold on both corners at once (SS and FF) and legalizes.
+Function mode is timed with ``scan_en`` left free in the flow, so that the
+shift paths between scan flops get hold repair too.
+
+Thresholds and hold
+===================
+
+SLVT cells are kept for the dispatch loop. The flow finds the loop's cells
+from its ports (the cells that the loop's inputs drive and the cells that
+drive its outputs, up to the registers) and swaps them to SLVT before and
+after each setup repair, while repair itself may not pick SLVT anywhere
+else. The planes' loop has about 3,700 cells and the port group's about 270.
+
+The result inputs of the port group (``dispatch_result``) arrive 770 ps into
+the cycle and may change at its start, so their paths have a narrow window
+between setup at SS and hold at FF. The 5% derates on the 250 ps tree take
+about 40 ps of it at SS and 30 ps at FF, since the budget counts from one
+register's late clock and ends at another's early one. RVT and LVT cells are
+about three times slower at SS than at FF, and SLVT cells about twice. The
+hold repair of the whole level therefore leaves these paths alone, and they
+are padded with SLVT buffers only, to a margin of 2 ps, which is enough here
+because in the slice the earliest result comes through the planes' registers
+and the top's wires. The post-route ECO round takes out those buffers again
+where an end behind them misses setup and hold stays met without them. What
+is left of the window is a few picoseconds on each side (see the results).
+
+Hold repair keeps 10 ps in hand after the tree and at global routing, since
+flat timing reads a partition's hold a few picoseconds worse than it reads
+alone, and 5 ps in the post-route ECO round, where each buffer costs wires
+that are routed again.
+
+Routing and views
+=================
+
+The partitions route signals on M2 to M6, with clocks on M4 to M6, and the
+top on M2 to M7. After global routing, setup and hold are repaired on the
+routed estimates and the touched nets are routed again. Detailed routing
+follows, and then a post-route ECO round on the extracted wires, which
+repairs what still misses (or comes within 5 ps of setup), routes the
+changed nets again and keeps the cells that it did not change in place.
+The ECO is ``flow/eco.tcl``, a script on the routed database. It also times
+the hold of ``scan_en`` as the shift constraints give it, which the
+function-mode constraints of the earlier stages leave untimed.
+Every gap in the rows is then filled with filler cells of the neighbouring
+threshold, and the taps stay.
+
+The final DEF is streamed to GDS by KLayout with the platform's layer map,
+and the kit's cells and the partitions' layouts stay instances. The kit has
+no layout for fakeram7_64x256, which stays an empty cell. Each partition
+then writes its LEF abstract and one Liberty view for each of SS, TT and FF,
+each in a session with that corner alone, from its SDC without the driving
+cells and with ``scan_en`` free, so that the top can also time its chains
+through the partition.
+
+The supply bumps for sign-off's static drop analysis stand on a 25 um grid
+over the top, VDD and VSS alternating, so each net has a bump every 50 um.
+``flow/power_sources.py`` writes, for each bump, points on the M9 stripes of
+its net under its 16 um pad, as sign-off's ``power.sources``.
+
+Results
+=======
+
+Every level now runs from its netlist to a filled, routed layout with its
+GDS, and each partition also to its LEF abstract and its three timing views.
+The top was built on the partitions' final views. Timing is the flow's own,
+on extracted wires, one session for each mode and corner as sign-off reads
+it. The setup figures are for function mode, where the clock is fastest.
+
+================ =========== =========== ========= =========== ========== ===========
+Level            Setup, SS   Hold, FF    Overflow  Router DRC  Cells      Utilization
+================ =========== =========== ========= =========== ========== ===========
+port group       +5.4 ps     +7.9 ps     1 track   0           41,395     57%
+planes           +25.3 ps    +10.0 ps    23 tracks 0           23,893     7%
+top              +33.6 ps    +13.5 ps    0         0           21,564     92% with blocks
+================ =========== =========== ========= =========== ========== ===========
+
+- The overflow is that of the first global route, before repair, and the
+  router's own estimate of its tightest spot stayed at or under 102% of what
+  detailed routing can fill. Detailed routing and the ECO round left no
+  violation at any level.
+- Setup TNS and hold TNS are 0 at every level in function mode, and the
+  partitions are clean in shift mode too. The top misses setup in shift mode,
+  because ``scan_en`` carries an input delay on both clocks and the clock
+  crossing bounds of 1 ns then apply to it (5,000 ps of input delay against a
+  1,000 ps bound). Its hold in shift mode is clean, once the ECO round has
+  padded ``scan_en`` to the reset synchronizer beside its port.
+- The forward half of the dispatch loop in the planes has +27.6 ps at SS with
+  the 200 ps reserve kept in its input delay, and the backward half +87.1 ps.
+  The port group's result inputs are its tightest paths (+5.4 ps of setup at
+  SS, +7.9 ps of hold at FF).
+- SLVT cells are 3.8% of the port group, 14.9% of the planes and 4.0% of the
+  top, and 5% of the whole slice.
+- Cell counts leave out taps and fill, and include 830 clock buffers and
+  about 11,000 hold buffers in the port group.
+
+Each level took a few minutes on 4 threads. The port group's stages from
+global placement to fill took 25, 12, 42, 52, 21, 32 and 9 s, with at most
+1.4 GB, and its GDS about two minutes. The planes took 21, 20, 67, 57, 35,
+10 and 14 s (1.7 GB), the top 19, 10, 46, 26, 18, 27 and 7 s (2.2 GB). The
+GDS files are 94 MB, 146 MB and 302 MB. Pictures of each final layout are
+written to ``build/LEVEL/pictures/final.png``.

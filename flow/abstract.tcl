@@ -1,25 +1,21 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db [layout_output placed.odb]
+read_db [layout_output final.odb]
 
 # The views are written from the SDC without its driving cells, which the
-# timing model would otherwise count into every arc at the clock port.
-set source_sdc [open $::env(SDC)]
-set plain_sdc [layout_output abstract/$::cfg(level)_no_driver.sdc]
-file mkdir [file dirname $plain_sdc]
-set output [open $plain_sdc w]
-foreach line [split [read $source_sdc] \n] {
-  if {![regexp {^\s*set_driving_cell\b} $line]} {
-    puts $output $line
-  }
-}
-close $source_sdc
-close $output
-read_sdc $plain_sdc
+# timing model would otherwise count into every arc at the clock port, and
+# with scan_en free, so that the top can time its chains through the
+# partition in shift mode.
+set view_sdc [filtered_sdc view {{^\s*set_driving_cell\b} {^\s*set_case_analysis\s+0\s+\[get_ports scan_en\]}}]
+read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef [layout_output final.spef]
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 
 # TIMING VIEW OF THIS CORNER
 set corner_name [string tolower $corner]
+file mkdir [layout_output abstract]
 write_timing_model -library_name $::cfg(level)_$corner_name -cell_name $::cfg(level) \
   [layout_output abstract/$::cfg(level)_$corner.lib]
 

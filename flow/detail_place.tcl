@@ -6,7 +6,7 @@ read_timing_setup
 detailed_placement
 if {$::cfg(placement.repair_timing)} {
   estimate_parasitics -placement
-  repair_timing -setup
+  repair_setup 0
   detailed_placement
 }
 check_placement -verbose

@@ -67,11 +67,6 @@ if {[info exists ::cfg(macros.master)]} {
   reserve_hold_room
 }
 
-# MIDLINE STRIP
-if {[info exists ::cfg(midline.instance_pattern)]} {
-  source $::env(FLOW_DIR)/midline.tcl
-}
-
 # PINS
 if {$::cfg(level) eq "swf_slice"} {
   source $::env(FLOW_DIR)/top_pins.tcl

@@ -14,4 +14,4 @@ if {$::env(PICTURE_MARKERS) ne ""} {
   odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(PICTURE_MARKERS)
 }
 # Supply wires are left out, so that cells, macros and pins show.
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
