@@ -452,8 +452,9 @@ deliver_free          in     48         3 bits an egress port
 
 The top's chains 0 to 15 pass through chain ``c mod 4`` of port group ``c/4``,
 and chains 16 to 19 through chain ``c-16`` of the planes. Chain 20 holds the
-ring-clock registers. The top's own registers are stitched in front of the
-partitions' chains.
+ring-clock registers. Each of chains 0 to 19 enters its partition first, and
+the top's own registers follow the partition's segment, so that the chain ends
+on a top register beside its scan output port.
 
 Timing budgets
 ==============

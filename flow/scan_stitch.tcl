@@ -133,15 +133,31 @@ proc stitch_chain {registers index} {
 
   # The tie that held an unstitched scan output low goes with its net
   if {$old ne "NULL" && $old ne $head && [llength [$old getBTerms]] == 0} {
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
+    remove_constant $old
+  }
+}
+
+# Removes a net that only a tie drives, with the tie and any buffers between,
+# so that no orphan keeps a scan output's name.
+proc remove_constant {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$input ne "NULL" && [llength [$input getBTerms]] == 0 && [llength [$input getITerms]] == 1} {
+        remove_constant $input
       }
     }
-    if {[llength [$old getITerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
   }
 }
 

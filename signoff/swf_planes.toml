@@ -1,10 +1,17 @@
 include = "signoff/swf_planes.limits.toml"
 design = "designs/swf_planes.json"
 
+# LAYOUT
+# A run may judge a copy of the layout taken at one moment (-D layout=...,
+# -D synth=...), while the flow goes on writing its own folder.
+[vars]
+layout = "build/swf_planes"
+synth = "build/synth/swf_planes"
+
 [files]
-synth = "build/synth/swf_planes/swf_planes.v"
-def = "build/swf_planes/final.def"
-gds = "build/swf_planes/final.gds"
+synth = "$synth/swf_planes.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MEMORIES
 # The planes are tested where they stand, by the top's bench, whose port

@@ -1,10 +1,17 @@
 include = "signoff/swf_port_group.limits.toml"
 design = "designs/swf_port_group.json"
 
+# LAYOUT
+# A run may judge a copy of the layout taken at one moment (-D layout=...,
+# -D synth=...), while the flow goes on writing its own folder.
+[vars]
+layout = "build/swf_port_group"
+synth = "build/synth/swf_port_group"
+
 [files]
-synth = "build/synth/swf_port_group/swf_port_group.v"
-def = "build/swf_port_group/final.def"
-gds = "build/swf_port_group/final.gds"
+synth = "$synth/swf_port_group.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
