@@ -42,9 +42,9 @@ L2   A ring read during a core reset, or with   serious  Four-phase copy of the 
      acknowledge pairs with a new request.               64-cycle wait.
 L3   A header with the activity bit clear       serious  The ingress discards such cells.           Bench runs ``framing`` and ``random``
      fails every plane and blocks its port.
-L4   The next revision's extra gate in every    serious  The planes' forward budget keeps 200 ps    Placed loop timing now; flat timing
-     element adds 90 to 200 ps to the loop's             in reserve; the new flop is synchronously  after routing (not yet run)
-     forward half, and only the planes may               reset.
+L4   The next revision's extra gate in every    serious  The planes' forward budget keeps 200 ps    Planes' sign-off (+42 ps with the
+     element adds 90 to 200 ps to the loop's             in reserve; the new flop is synchronously  reserve held); flat timing across
+     forward half, and only the planes may               reset.                                     the levels not yet run
      change.
 L5   The planes band needs 85 to 90 um at four  serious  Outline sized for four planes at about     Planes band study (runs)
      planes, more than the outline left.                 466 by 400 um; set at RTL freeze.
@@ -78,10 +78,10 @@ B1   At 54% the band is about 20 um high and    serious  Three floorplans of the
 B2   Port 0 to port 15 with 460 um of wire      serious  Stage 3, the west-east exchange, sits at   Placed loop timing (runs)
      leaves about 100 ps on the loop's forward           the band's midline; SLVT is allowed on the
      half, less than the next revision needs.            loop.
-B3   The egress budget appeared to lose the     serious  One latency for the port registers of all  Clocks check at each level (not
-     clock latency; what remains is the skew of          four port groups; the top balances the     yet run)
-     port registers across four port groups.             partitions' clock pins.
-B4   The SRAM's 55 ps derated hold fails every  minor    Hold buffers counted and given room at the Placement keep-outs; hold repair
-     SRAM input driven from a flop at FF.                SRAM pin edge.                             (not yet run)
+B3   The egress budget appeared to lose the     serious  One latency for the port registers of all  Port group's clocks check (port
+     clock latency; what remains is the skew of          four port groups; the top balances the     skew 13 ps); across the four
+     port registers across four port groups.             partitions' clock pins.                    groups not yet run
+B4   The SRAM's 55 ps derated hold fails every  minor    Hold buffers counted and given room at the Port group's sign-off (hold +9.7 ps
+     SRAM input driven from a flop at FF.                SRAM pin edge.                             at FF)
 B5   The port group outline gave 58%, not 56%.  minor    Outline set from the first synthesis.      Floorplan check script
 ==== ========================================== ======== ========================================== ===================================

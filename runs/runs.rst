@@ -27,6 +27,9 @@ Run                            Level        Stage reached  WNS (ps)  TNS (ps)  H
 ``planes_band`` 90 um          planes       global route   -12       \-        \-      4             \-    5.5% of core     2806dc3
 ``planes_first_signoff``       planes       sign-off       +42.2 (1) 0         +10.0   \-            0     2,748 + 0 macro  7ce3f05
 ``port_group_first_signoff``   port group   sign-off       -0.18 (1) -0.18     +9.7    \-            0     7,430 + 8 SRAMs  7ce3f05
+``second_layout``              port group   sign-off (2)   -2.3 (1)  -3.1      +4.1    \-            0     \-               4629992
+``second_layout``              planes       sign-off (2)   +19.5 (1) 0         +13.2   14 tracks     0     \-               4629992
+``second_layout``              top          final layout   +19.6     0         +11.6   0             0     \-               4629992
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 
 Records, each under its own title beside this table:
@@ -42,4 +45,7 @@ Records, each under its own title beside this table:
 - First sign-off of the port group: the whole sign-off run on the routed port
   group.
 
-(1) Sign-off's own figure.
+- Second layout: every level rebuilt with the first runs' fixes, and the
+  checks those fixes touch.
+
+(1) Sign-off's own figure. (2) Only the checks named in the record.
