@@ -10,28 +10,7 @@ period_ns=1.0
 mkdir -p "$out"
 
 # SOURCES
-# The design file names the RTL and the bench. Our own models of the SRAM and
-# the clock gate stand in for the kit's cells.
-if ! design=$(python3 -c '
-import json, sys
-design = json.load(open(sys.argv[1]))
-print(design["bench"]["top"])
-print(design["bench"].get("timescale", "1ns/1ps"))
-print("\n".join(design["files"] + design["bench"]["files"]))' "$design_file"); then
-  echo "$design_file cannot be read"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-mapfile -t fields <<< "$design"
-top=${fields[0]}
-timescale=${fields[1]}
-sources=("${fields[@]:2}" rtl/sim/*.sv)
-
-if [ ! -s "$runs" ]; then
-  echo "no runs in $runs"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+source tools/bench_sources.sh
 
 # RUNS
 # A run passes only when its last line is BENCH PASS and it printed no BENCH
