@@ -1,5 +1,4 @@
 import argparse
-import hashlib
 import json
 import math
 import pathlib
@@ -7,37 +6,14 @@ import re
 import statistics
 import sys
 
+from report import Report, read_pending, sha256
+
 PARTITIONS = ("swf_port_group", "swf_planes")
 TOP = "swf_slice"
 LEVELS = (*PARTITIONS, TOP)
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 WEST_PORTS = re.compile(r"^(clk|ring_clk|rst_n|ring_rst_n|ring_in_\w+|ring_out_\w+|scan_en|scan_in|scan_out)$")
 CELL_PORTS = re.compile(r"^(ingress|egress)_(valid|ready|first|data)$")
-
-
-class Report:
-    def __init__(self, pending):
-        self.pending = pending
-        self.passed = 0
-        self.failed = 0
-
-    def item(self, name, ok, detail, may_pend=True):
-        key = f"check_targets/{name}"
-        if ok:
-            self.passed += 1
-            print(f"PASS {key}: {detail}")
-            if key in self.pending:
-                self.failed += 1
-                print(f"FAIL {key}: listed as pending but passes; remove the row")
-        elif may_pend and key in self.pending:
-            print(f"PENDING {key}: {detail}")
-        else:
-            self.failed += 1
-            print(f"FAIL {key}: {detail}")
-
-    def finish(self):
-        print(f"{self.passed} passed, {self.failed} failed")
-        return 1 if self.failed or not self.passed else 0
 
 
 # LEF AND DEF
@@ -108,21 +84,6 @@ def core_box(layout):
     row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
     return (min(x for x, _, _ in rows), min(y for _, y, _ in rows),
             max(right for _, _, right in rows), max(y for _, y, _ in rows) + row_height)
-
-
-def read_pending(path):
-    if not path or not pathlib.Path(path).exists():
-        return set()
-    return {line.split()[0] for line in pathlib.Path(path).read_text().splitlines()
-            if line.strip() and not line.startswith("#")}
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 # TARGETS ON THE LAYOUT
@@ -344,7 +305,7 @@ def main():
     parser.add_argument("--ir-pct", type=float, default=3.0)
     arguments = parser.parse_args()
 
-    report = Report(read_pending(arguments.pending))
+    report = Report("check_targets", read_pending(arguments.pending))
     layouts = dict(entry.split("=", 1) for entry in arguments.layouts)
     abstracts = dict(entry.split("=", 1) for entry in arguments.abstract)
     reports = dict(entry.split("=", 1) for entry in arguments.report)

@@ -1,6 +1,5 @@
 import argparse
 import concurrent.futures
-import hashlib
 import json
 import os
 import pathlib
@@ -10,15 +9,9 @@ import subprocess
 import sys
 import time
 
+from report import Report, read_pending, sha256
+
 PARTITION_LEVELS = ("swf_port_group", "swf_planes")
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def pairs(entries, option):
@@ -29,38 +22,6 @@ def pairs(entries, option):
         level, path = entry.split("=", 1)
         found[level] = path
     return found
-
-
-def read_pending(path):
-    if not path or not pathlib.Path(path).exists():
-        return set()
-    return {line.split()[0] for line in pathlib.Path(path).read_text().splitlines()
-            if line.strip() and not line.startswith("#")}
-
-
-class Report:
-    def __init__(self, pending):
-        self.pending = pending
-        self.passed = 0
-        self.failed = 0
-
-    def item(self, name, ok, detail, may_pend=True):
-        key = f"flat_timing/{name}"
-        if ok:
-            self.passed += 1
-            print(f"PASS {key}: {detail}")
-            if key in self.pending:
-                self.failed += 1
-                print(f"FAIL {key}: listed as pending but passes; remove the row")
-        elif may_pend and key in self.pending:
-            print(f"PENDING {key}: {detail}")
-        else:
-            self.failed += 1
-            print(f"FAIL {key}: {detail}")
-
-    def finish(self):
-        print(f"{self.passed} passed, {self.failed} failed")
-        return 1 if self.failed or not self.passed else 0
 
 
 def partition_instances(top_netlist):
@@ -116,7 +77,7 @@ def main():
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "inputs.json").unlink(missing_ok=True)
-    report = Report(read_pending(arguments.pending))
+    report = Report("flat_timing", read_pending(arguments.pending))
     netlists = pairs(arguments.netlist, "--netlist")
     parasitics = pairs(arguments.parasitics, "--parasitics")
     reports = pairs(arguments.report, "--report")
