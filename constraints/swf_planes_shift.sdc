@@ -28,7 +28,7 @@ set_input_delay {*}$outside -max 520 $attempt_inputs
 set_input_delay {*}$outside -min 0 $attempt_inputs
 
 # DISPATCH RESULT
-set_output_delay {*}$outside -max 350 [get_ports dispatch_result*]
+set_output_delay {*}$outside -max 370 [get_ports dispatch_result*]
 set_output_delay {*}$outside -min 0 [get_ports dispatch_result*]
 
 # PAYLOAD FROM THE TOP

@@ -48,7 +48,7 @@ set_output_delay {*}$outside -max 800 $attempt_outputs
 set_output_delay {*}$outside -min 0 $attempt_outputs
 
 # DISPATCH RESULT
-set_input_delay {*}$outside -max 770 [get_ports dispatch_result*]
+set_input_delay {*}$outside -max 750 [get_ports dispatch_result*]
 set_input_delay {*}$outside -min 0 [get_ports dispatch_result*]
 
 # PAYLOAD TO THE TOP

@@ -483,7 +483,7 @@ Half                           Port     Top wires   Planes   Reserve
                                group                         (revision B)
 ============================== ======== =========== ======== ===============
 Forward, in t = 2p             200 ps   120 ps      480 ps   200 ps
-Backward, in t = 2p+1          230 ps   120 ps      650 ps
+Backward, in t = 2p+1          250 ps   120 ps      630 ps
 ============================== ======== =========== ======== ===============
 
 - Forward, the attempt register of the port group drives ``dispatch_active``
@@ -495,11 +495,15 @@ Backward, in t = 2p+1          230 ps   120 ps      650 ps
   planes' 680 ps free. The planes' input delay on ``dispatch_active`` and
   ``dispatch_dest`` is therefore 320 + 200 = 520 ps, and the four stages, the
   route state and the last-stage registers have 480 ps.
-- Backward, the planes have 650 ps from the last-stage register through the
+- Backward, the planes have 630 ps from the last-stage register through the
   egress-full gate and the four stages to ``dispatch_result``, an output delay
-  of 350 ps. With 120 ps of top wire the result reaches the port group 770 ps
-  after the edge, which leaves 230 ps for the 2:1 select into the next attempt
+  of 370 ps. With 120 ps of top wire the result reaches the port group 750 ps
+  after the edge, which leaves 250 ps for the 2:1 select into the next attempt
   register.
+- The port group's 250 ps include the hold padding on its result inputs at FF,
+  which costs setup at SS. With 230 ps the routed port group missed by 3 ps
+  while the planes kept more than 80 ps on this half, so we moved 20 ps from
+  the planes' share to the port group's.
 
 Payload and control
 -------------------

@@ -45,7 +45,7 @@ input_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = ["dispatch_result*"]
-output_ns = [0.0, 0.350]
+output_ns = [0.0, 0.370]
 
 [[timing.port]]
 name = ["dispatch_valid*", "dispatch_data*"]

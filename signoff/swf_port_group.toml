@@ -48,7 +48,7 @@ output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name = ["dispatch_result*"]
-input_ns = [0.0, 0.770]
+input_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = ["dispatch_valid*", "dispatch_data*"]
