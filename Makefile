@@ -197,7 +197,15 @@ expect_failure = if $(1) > $(CASES)/$(strip $(2)).log 2>&1; then \
 
 signoff-scripts-cases: $(SCRIPTS_BUILD)/netlists/swf_planes/placed.v $(SCRIPTS_BUILD)/netlists/swf_port_group/placed.v \
   $(SCRIPTS_BUILD)/netlists/swf_slice/placed.v
-	mkdir -p $(CASES)/check_targets
+	mkdir -p $(CASES)/check_targets $(CASES)/check_floorplan/swf_slice
+	sed -f tests/cases/check_floorplan_wrong_pin_side.sed flow/settings/swf_port_group.toml > $(CASES)/check_floorplan/wrong_pin_side.toml
+	$(call expect_failure,python3 tests/check_floorplan.py --build $(BUILD) --platform $(PLATFORM_DIR) \
+	  --settings swf_port_group=$(CASES)/check_floorplan/wrong_pin_side.toml swf_port_group,check_floorplan_wrong_pin_side,\
+	  check_floorplan/swf_port_group/pin_sides)
+	for level in $(PARTITIONS); do ln -sfn $(abspath $(BUILD))/$$level $(CASES)/check_floorplan/$$level; done
+	sed -f tests/cases/check_floorplan_cut_partition_chain.sed $(BUILD)/swf_slice/placed.def > $(CASES)/check_floorplan/swf_slice/placed.def
+	$(call expect_failure,python3 tests/check_floorplan.py --build $(CASES)/check_floorplan --platform $(PLATFORM_DIR) \
+	  $(LEVELS),check_floorplan_cut_partition_chain,check_floorplan/swf_slice/chain_count)
 	sed -f tests/cases/scan_shift_open_chain.sed $< > $(CASES)/scan_shift_open_chain.v
 	$(call expect_failure,$(call scan_shift_run,swf_planes,$(CASES)/scan_shift_open_chain.v,$(CASES)/scan_shift_open_chain),scan_shift_open_chain,\
 	  scan_shift/swf_planes/chain_0)

@@ -246,21 +246,25 @@ location with at most 32 loads a buffer.
 
 At the top, a chain that passes through a partition enters the partition
 first. The top's scan input port drives the partition's scan input, and the
-top's own segment starts at the partition's scan output, near the middle of
-the die, and ends on a top register beside the scan output port on the west
-edge. The last register of every chain on ``clk`` stands 6 to 11 um from its
-port, so the function-mode output budget of ``scan_out`` is no longer spent
-on a wire from a far port group. The ring chain has no partition, and its
-last register is the ring register nearest its port, 20 um away.
+top's own segment starts at the partition's scan output and ends on a top
+register beside the scan output port on the west edge. The partition's output
+gets a net of its own at stitching, since on the net named after the port it
+lost its loads to the port's net in repair. Each partition's stitching writes
+its chains' lengths, and the top shares its registers so that the chains come
+out as equal as the partitions' segments allow. The port groups' segments are
+the longest, so their chains take only their last register at the top, and the
+planes' four chains take the rest. The ring chain has no partition.
 
-============ ================= ===================================
-Level        Chains            Registers a chain
-============ ================= ===================================
+============ ================= ========================================
+Level        Chains            Scan flops a chain
+============ ================= ========================================
 port group   4 on clk          3,192 to 3,193
 planes       4 on clk          97 to 98
-top          20 on clk         258 to 259, behind a partition
+top          16 on clk         a port group's segment and 1 top register
+top          4 on clk          the planes' segment and about 1,290 top
+                               registers, about 1,390 in all
 top          1 on ring_clk     1,071
-============ ================= ===================================
+============ ================= ========================================
 
 Clock trees
 ===========
@@ -321,7 +325,7 @@ drive its outputs, up to the registers) and swaps them to SLVT before and
 after each setup repair, while repair itself may not pick SLVT anywhere
 else. The planes' loop has about 3,700 cells and the port group's about 270.
 
-The result inputs of the port group (``dispatch_result``) arrive 770 ps into
+The result inputs of the port group (``dispatch_result``) arrive 750 ps into
 the cycle and may change at its start, so their paths have a narrow window
 between setup at SS and hold at FF. The 5% derates on the 250 ps tree take
 about 40 ps of it at SS and 30 ps at FF, since the budget counts from one

@@ -454,7 +454,11 @@ The top's chains 0 to 15 pass through chain ``c mod 4`` of port group ``c/4``,
 and chains 16 to 19 through chain ``c-16`` of the planes. Chain 20 holds the
 ring-clock registers. Each of chains 0 to 19 enters its partition first, and
 the top's own registers follow the partition's segment, so that the chain ends
-on a top register beside its scan output port.
+on a top register beside its scan output port. The top's registers are shared
+so that the chains come out as equal as the partitions' segments allow. A port
+group's chain is the longest segment (about 3,190 flops), so chains 0 to 15
+take only their last register at the top, and chains 16 to 19 take the rest
+(about 1,390 flops each with the planes' segment).
 
 Timing budgets
 ==============

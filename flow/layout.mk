@@ -18,6 +18,7 @@ partition_lefs = $(foreach level,$(PARTITION_LEVELS),$(LAYOUT_BUILD)/$(level)/ab
 partition_libs = $(foreach level,$(PARTITION_LEVELS),$(LAYOUT_BUILD)/$(level)/abstract/$(level)_CORNER.lib)
 partition_views = $(partition_lefs) $(foreach corner,$(CORNERS_ABSTRACT),$(subst CORNER,$(corner),$(partition_libs)))
 partition_gds = $(foreach level,$(PARTITION_LEVELS),$(LAYOUT_BUILD)/$(level)/final.gds)
+partition_chains = $(foreach level,$(PARTITION_LEVELS),$(LAYOUT_BUILD)/$(level)/scan_chains.txt)
 is_top = $(filter swf_slice,$(1))
 
 # Inputs of every stage of a level: $(1) level, $(2) folder
@@ -45,7 +46,8 @@ define layout_run
 	mkdir -p $(2)/logs
 	env LEVEL=$(1) BUILD_DIR=$(2) SETTINGS_TCL=$(2)/settings.tcl FLOW_DIR=flow ROUTER_HOOKS=$(ROUTER_HOOKS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(call layout_netlist,$(1)) SDC=$(call layout_sdc,$(1)) \
-	  $(if $(call is_top,$(1)),PARTITION_LEFS="$(partition_lefs)" PARTITION_LIBS="$(partition_libs)") $(4) \
+	  $(if $(call is_top,$(1)),PARTITION_LEFS="$(partition_lefs)" PARTITION_LIBS="$(partition_libs)" \
+	    PARTITION_CHAINS="$(partition_chains)") $(4) \
 	  /usr/bin/time -f '%e s, %M kB' -o $(2)/logs/$(or $(5),$(basename $(notdir $(3)))).time \
 	  $(ROUTER) -exit -no_init -threads $(LAYOUT_THREADS) -log $(2)/logs/$(or $(5),$(basename $(notdir $(3)))).log $(3)
 endef
@@ -72,7 +74,7 @@ $(2)/scan.odb: $(2)/stamps/scan.sha
 	$$(call layout_run,$(1),$(2),flow/scan_swap.tcl)
 
 $(eval $(call stamp_rule,$(2)/stamps/global_place.sha,$(2)/scan.odb $(call layout_common,$(1),$(2)) \
-  flow/global_place.tcl flow/scan_stitch.tcl))
+  flow/global_place.tcl flow/scan_stitch.tcl $(if $(call is_top,$(1)),$(partition_chains))))
 $(2)/global_place.odb: $(2)/stamps/global_place.sha
 	$$(call layout_run,$(1),$(2),flow/global_place.tcl)
 
@@ -146,6 +148,10 @@ $(1)/pins.tcl: $(call layout_netlist,swf_planes) flow/settings/swf_planes.toml f
 	$(PYTHON) flow/pins.py flow/settings/swf_planes.toml $$< $(PLATFORM_DIR)/openRoad/make_tracks.tcl $$@ $$(@D)/pin_order.csv \
 	  $(2) --follow flow/settings/swf_port_group.toml $(LAYOUT_BUILD)/swf_port_group/pin_order.csv flow/settings/swf_slice.toml
 endef
+
+# The stitching of each level writes its chains' lengths, which the top's
+# stitching reads to share its own registers.
+$(foreach level,$(PARTITION_LEVELS),$(eval $(LAYOUT_BUILD)/$(level)/scan_chains.txt: $(LAYOUT_BUILD)/$(level)/global_place.odb ; @test -f $$@))
 
 # Each corner's view is written in a session with that corner alone, since
 # with several loaded the fast view takes the slow clock-to-output.

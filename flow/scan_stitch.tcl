@@ -79,18 +79,45 @@ proc chain_ports {index} {
   return [list $in_bterm $out_bterm]
 }
 
-# The net that a chain's own registers start from. A chain that passes through
-# a partition starts at the partition's scan output, so that the partition's
-# segment comes first and the chain ends on a register of this level near its
-# scan output port. Any other chain starts at its scan input port.
-proc chain_head {in_bterm out_bterm} {
-  set old [$out_bterm getNet]
-  if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-        return $old
+# The partition output that drives a port through buffers, as {inst pin net},
+# or an empty list.
+proc partition_driver {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
     }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [list $inst [[$driver getMTerm] getName] $net]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# The net that a chain's own registers start from. A chain that passes through
+# a partition starts at the partition's scan output, found through the port
+# buffers, so that the partition's segment comes first and the chain ends on a
+# register of this level near its scan output port. Any other chain starts at
+# its scan input port.
+proc chain_head {in_bterm out_bterm} {
+  set found [partition_driver [$out_bterm getNet]]
+  if {[llength $found] > 0} {
+    # The partition's output moves to a net of its own. Left on the net named
+    # after the port, it lost its loads to the port's net in repair.
+    lassign $found inst pin
+    set head [odb::dbNet_create $::block "[$inst getName]_[string map {[ _ ] {}} $pin]_chain"]
+    [$inst findITerm $pin] connect $head
+    return $head
   }
   set head [$in_bterm getNet]
   if {$head eq "NULL"} {
@@ -98,6 +125,25 @@ proc chain_head {in_bterm out_bterm} {
     $in_bterm connect $head
   }
   return $head
+}
+
+# Scan flops of the partition segment ahead of a chain, from the lengths that
+# the partitions' own stitching wrote.
+proc segment_length {out_bterm} {
+  set found [partition_driver [$out_bterm getNet]]
+  if {[llength $found] == 0} {
+    return 0
+  }
+  lassign $found inst pin
+  set level [[$inst getMaster] getName]
+  regexp {\[(\d+)\]$} $pin -> index
+  if {![info exists index]} {
+    set index 0
+  }
+  if {![dict exists $::partition_chains $level $index]} {
+    error "scan: no chain length for $level chain $index, driving [$out_bterm getName]"
+  }
+  return [dict get $::partition_chains $level $index]
 }
 
 # Where a net is driven from: a partition's pin or the port, in microns.
@@ -118,9 +164,8 @@ proc port_location {bterm} {
 
 # Threads one chain through the registers in order, from its head to its scan
 # output port.
-proc stitch_chain {registers index} {
+proc stitch_chain {registers index head} {
   lassign [chain_ports $index] in_bterm out_bterm
-  set head [chain_head $in_bterm $out_bterm]
   set old [$out_bterm getNet]
   $out_bterm disconnect
 
@@ -151,7 +196,7 @@ proc remove_constant {net} {
     } elseif {[string match BUF* $master]} {
       set input [[$inst findITerm A] getNet]
       odb::dbInst_destroy $inst
-      if {$input ne "NULL" && [llength [$input getBTerms]] == 0 && [llength [$input getITerms]] == 1} {
+      if {$input ne "NULL" && [llength [$input getBTerms]] == 0 && [llength [$input getITerms]] <= 1} {
         remove_constant $input
       }
     }
@@ -204,6 +249,19 @@ proc buffer_tree {net loads fanout master level} {
   buffer_tree $net $inputs $fanout $master [expr {$level + 1}]
 }
 
+# PARTITION SEGMENTS
+set partition_chains [dict create]
+foreach path [expr {[info exists ::env(PARTITION_CHAINS)] ? $::env(PARTITION_CHAINS) : ""}] {
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 4} {
+      lassign $line level index clock length
+      dict set partition_chains $level $index $length
+    }
+  }
+  close $handle
+}
+
 # REGISTERS BY CLOCK
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -234,8 +292,10 @@ if {[info exists ::cfg(scan.clock_chains.clk)]} {
 # CHAINS BY LOCATION
 # Each chain ends on the register nearest its scan output port that is not a
 # synchronizer's first stage. The rest of its clock's registers are shared out
-# in strips of the die by x, and each chain runs through its strip in bands of
-# 10 um, starting with the band nearest its head.
+# so that the chains, partition segments included, are as equal as those
+# segments allow. Each chain's share is a strip of the die by x, which it runs
+# through in bands of 10 um, starting with the band nearest its head.
+set chain_file [open [layout_output scan_chains.txt] w]
 foreach entry $plan {
   lassign $entry clock first count
   if {![dict exists $by_clock $clock]} {
@@ -245,10 +305,15 @@ foreach entry $plan {
   dict unset by_clock $clock
 
   set tails {}
+  set heads {}
   set starts {}
+  set segments {}
   for {set chain $first} {$chain < $first + $count} {incr chain} {
     lassign [chain_ports $chain] in_bterm out_bterm
-    lappend starts [driver_location [chain_head $in_bterm $out_bterm]]
+    lappend segments [expr {[segment_length $out_bterm] + 1}]
+    set head [chain_head $in_bterm $out_bterm]
+    lappend heads $head
+    lappend starts [driver_location $head]
     lassign [port_location $out_bterm] port_x port_y
     set nearest -1
     set nearest_distance 0.0
@@ -267,19 +332,40 @@ foreach entry $plan {
     set registers [lreplace $registers $nearest $nearest]
   }
 
-  set registers [lsort -real -index 1 $registers]
+  # Shares: raise the shortest chains to a common length, one register at a
+  # time in chain order at the last step.
   set total [llength $registers]
+  set level [tcl::mathfunc::min {*}$segments]
+  while {[tcl::mathop::+ {*}[lmap length $segments {expr {max(0, $level + 1 - $length)}}]] <= $total} {
+    incr level
+  }
+  set shares [lmap length $segments {expr {max(0, $level - $length)}}]
+  set left [expr {$total - [tcl::mathop::+ {*}$shares]}]
+  for {set chain 0} {$chain < $count && $left > 0} {incr chain} {
+    if {[lindex $segments $chain] <= $level} {
+      lset shares $chain [expr {[lindex $shares $chain] + 1}]
+      incr left -1
+    }
+  }
+
+  set registers [lsort -real -index 1 $registers]
+  set taken 0
   for {set chain 0} {$chain < $count} {incr chain} {
-    set strip [lrange $registers [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set middle_y [expr {[tcl::mathop::+ {*}[lmap item $strip {lindex $item 2}]] / max(1, [llength $strip])}]
+    set share [lindex $shares $chain]
+    set strip [lrange $registers $taken [expr {$taken + $share - 1}]]
+    incr taken $share
+    set middle_y [expr {[tcl::mathop::+ 0.0 {*}[lmap item $strip {lindex $item 2}]] / max(1, [llength $strip])}]
     set start_y [lindex $starts $chain 1]
     set order [serpentine $strip 10.0 [expr {$start_y > $middle_y ? "decreasing" : "increasing"}]]
     lappend order [lindex $tails $chain]
-    stitch_chain $order [expr {$first + $chain}]
-    puts [format "scan: chain %d on %s, %d registers, ends on %s" [expr {$first + $chain}] $clock \
-      [llength $order] [[lindex $order end] getName]]
+    stitch_chain $order [expr {$first + $chain}] [lindex $heads $chain]
+    set length [expr {[lindex $segments $chain] - 1 + [llength $order]}]
+    puts $chain_file [list $::env(LEVEL) [expr {$first + $chain}] $clock $length]
+    puts [format "scan: chain %d on %s, %d registers after a segment of %d, ends on %s" [expr {$first + $chain}] $clock \
+      [llength $order] [expr {[lindex $segments $chain] - 1}] [[lindex $order end] getName]]
   }
 }
+close $chain_file
 if {[dict size $by_clock] > 0} {
   error "scan: registers on clocks without chains: [dict keys $by_clock]"
 }

@@ -346,6 +346,10 @@ def clock_root(net, layout, macros):
     return None
 
 
+# Chain lengths of each level checked so far, partition segments included
+CHAIN_LENGTHS = {}
+
+
 def check_chains(level, config, layout, macros, report):
     scan = config["scan"]
     net_of = {}
@@ -391,6 +395,7 @@ def check_chains(level, config, layout, macros, report):
 
     chains = []
     problems = []
+    segments = {}
     for index in range(total):
         port = f"{scan['scan_in']}[{index}]" if total > 1 else scan["scan_in"]
         if port not in layout["pins"]:
@@ -400,13 +405,37 @@ def check_chains(level, config, layout, macros, report):
         members = []
         seen = set()
         end = None
+        segments[index] = 0
         while True:
             following = sinks(net)
             scan_inputs = [(inst, pin) for inst, pin in following if pin == "SI"]
+            partition_inputs = [(inst, pin) for inst, pin in following if pin.startswith(scan["scan_in"])]
+            if len(scan_inputs) + len(partition_inputs) > 1:
+                problems.append(f"chain {index} forks after {members[-1] if members else port} into {following[:3]}")
+                break
+            if partition_inputs:
+                # A partition's chain is traced in its own layout: the chain
+                # goes on at the partition's scan output of the same index.
+                inst, pin = partition_inputs[0]
+                master = layout["components"][inst]["master"]
+                inner = bit_index(pin)[1]
+                inner = 0 if inner is None else inner
+                if inst in seen:
+                    problems.append(f"chain {index} loops at {inst}")
+                    break
+                seen.add(inst)
+                if inner not in CHAIN_LENGTHS.get(master, {}):
+                    problems.append(f"chain {index} enters {inst}, whose chain {inner} was not traced in this run")
+                    break
+                segments[index] += CHAIN_LENGTHS[master][inner]
+                out_pin = f"{scan['scan_out']}[{inner}]" if bit_index(pin)[1] is not None else scan["scan_out"]
+                net = net_of.get(inst, {}).get(out_pin)
+                if net is None:
+                    problems.append(f"chain {index} stops at {inst}.{out_pin}")
+                    break
+                continue
             if len(scan_inputs) != 1:
                 end = following
-                if len(scan_inputs) > 1:
-                    problems.append(f"chain {index} forks after {members[-1] if members else port}")
                 break
             inst = scan_inputs[0][0]
             if inst in seen:
@@ -442,9 +471,26 @@ def check_chains(level, config, layout, macros, report):
     report.item(level, "chain_clocks", not mixed and set(lengths) == set(plan) and
                 all(len(lengths[clock]) == plan[clock] for clock in lengths),
                 f"chains by clock {{{', '.join(f'{clock}: {len(counts)}' for clock, counts in lengths.items())}}}, mixed: {mixed[:2]}")
-    spread = {clock: max(counts) - min(counts) for clock, counts in lengths.items()}
-    report.item(level, "chain_balance", all(value <= 1 for value in spread.values()),
-                f"lengths {{{', '.join(f'{clock}: {min(counts)} to {max(counts)}' for clock, counts in lengths.items())}}}")
+    CHAIN_LENGTHS[level] = {index: segments.get(index, 0) + len(members) for index, members, _ in chains}
+
+    # Balance: chains that carry more than their last register are within one
+    # flop of each other, and no chain is longer than the best split of the
+    # registers over the partitions' segments allows.
+    by_clock = {}
+    for index, members, _ in chains:
+        if members:
+            root = clock_root(net_of.get(members[0], {}).get("CLK"), layout, macros)
+            by_clock.setdefault(root, []).append((segments.get(index, 0), len(members)))
+    balance = []
+    balanced = True
+    for clock, entries in by_clock.items():
+        totals = [segment + count for segment, count in entries]
+        filled = [segment + count for segment, count in entries if count > 1]
+        best = max(max(segment + 1 for segment, _ in entries), -(-sum(totals) // len(totals)))
+        balanced &= (not filled or max(filled) - min(filled) <= 1) and max(totals) <= best + 1
+        segment_note = f", longest partition segment {max(segment for segment, _ in entries)}" if any(segment for segment, _ in entries) else ""
+        balance.append(f"{clock}: {min(totals)} to {max(totals)}, best longest {best}{segment_note}")
+    report.item(level, "chain_balance", balanced and bool(by_clock), f"lengths {{{'; '.join(balance)}}}")
     report.item(level, "chain_ends", not sync_ends, f"{len(sync_ends)} chains end on a synchronizer's first stage {sync_ends[:2]}")
 
     # Scan enable through a buffer tree

@@ -1,0 +1,4 @@
+/^\[\[pins.group\]\]/{
+n
+s/edge = "north"/edge = "south"/
+}
