@@ -182,6 +182,19 @@ $(foreach height,$(PLANES_STUDY_HEIGHTS),\
 $(LAYOUT_BUILD)/swf_slice/power_sources.toml: $(LAYOUT_BUILD)/swf_slice/final.def flow/power_sources.py
 	$(PYTHON) flow/power_sources.py $< $@
 
+# The top's configuration includes a committed copy, which must equal the one
+# written from the final DEF. 'make power-sources' updates the copy.
+POWER_SOURCES_COPY := signoff/swf_slice_power.toml
+.PHONY: power-sources check-power-sources
+power-sources: $(LAYOUT_BUILD)/swf_slice/power_sources.toml
+	cp $< $(POWER_SOURCES_COPY)
+
+check-power-sources: $(LAYOUT_BUILD)/swf_slice/power_sources.toml
+	@cmp -s $< $(POWER_SOURCES_COPY) || { echo "FAIL power sources: $(POWER_SOURCES_COPY) differs from $<, so run make power-sources" >&2; exit 1; }
+	@echo "PASS power sources: $(POWER_SOURCES_COPY) equals the bumps of the final DEF"
+
+LAYOUT_FINAL_swf_slice := $(LAYOUT_BUILD)/swf_slice/final.def $(LAYOUT_BUILD)/swf_slice/final.gds check-power-sources
+
 # TARGETS
 LAYOUT_LEVELS := swf_port_group swf_planes swf_slice
 LAYOUT_PLACED := $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/placed.odb)

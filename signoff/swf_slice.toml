@@ -1,4 +1,4 @@
-include = "signoff/swf_slice.limits.toml"
+include = ["signoff/swf_slice.limits.toml", "signoff/swf_slice_power.toml"]
 design = "designs/swf_slice.json"
 
 # PARTITION VIEWS
