@@ -79,9 +79,8 @@ early-%: $(BUILD)/synth/$$*/$$*.v
 early: $(addprefix early-,$(LEVELS))
 
 # BENCH
-# The bench's runs and its mutants through sign-off. Coverage joins them at RTL
-# freeze.
-BENCH_CHECKS := lock,design,bench,mutants
+# The bench's runs, its coverage and its mutants through sign-off.
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only $(BENCH_CHECKS) --out $(BUILD)/bench
