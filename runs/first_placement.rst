@@ -58,4 +58,9 @@ four tracks remain over, which detailed routing can absorb. We keep the band
 at 90 um. The planes' 54% utilization target is therefore missed at 5.5%, and
 stands in the pending list with this cause: the band's height is set by the
 wires that cross its midline, not by its cells. Pictures of the two ends are
-in ``pictures/``.
+in ``pictures/``, with the congestion map of each of the four heights
+(``planes_band_*_congestion.png``, written by ``flow/congestion_map.py`` from
+the global route of that height). Each map marks the gcells over capacity.
+At 7.6 um nearly the whole band is over, at 60 um the middle fifth of the
+band where the planes' last stages cross, at 75 um a short column at the
+midline and a few gcells at the pins, and at 90 um four gcells.
