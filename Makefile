@@ -20,10 +20,13 @@ design_query = $(shell python3 -c 'import json, sys; design = json.load(open(sys
 rtl_files = $(call design_query,$(1),design["files"])
 clock_ports = $(call design_query,$(1),[clock["port"] for clock in design["clocks"]])
 
-# The top keeps the partitions as black boxes, timed by their slow views once
-# their layouts have written them.
+# The top keeps the partitions as black boxes without timing views. Read when
+# present, the views made the top's netlist depend on whether the partitions
+# had been laid out first, so a clean build gave another netlist. Between the
+# partitions the top holds only its register stage and wires, and its layout
+# times and repairs every path through a partition's pins against the views.
 BLACKBOXES_$(TOP) := $(PARTITIONS)
-BLOCK_VIEWS_$(TOP) = $(wildcard $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level)_SS.lib))
+BLOCK_VIEWS_$(TOP) :=
 
 # SYNTHESIS
 define synthesis_rule
