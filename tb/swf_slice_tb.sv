@@ -448,7 +448,8 @@ module swf_slice_tb;
     end
 
     // Beats seen before the first reset has acted come from an arbitrary start
-    // state, so the scoreboard is cleared in every cycle of a reset.
+    // state, so the scoreboard takes none of them and is cleared in every
+    // cycle of a reset.
     if (!model.known() || model.in_reset) begin
       board.core_reset();
       for (int port = 0; port < PORTS; port++) begin
@@ -460,6 +461,9 @@ module swf_slice_tb;
     accepted = ingress_valid & ingress_ready;
     taken = egress_valid & egress_ready;
     for (int port = 0; port < PORTS; port++) begin
+      if (!model.known() || model.in_reset) begin
+        continue;
+      end
       if (accepted[port]) begin
         int beats_before = board.ingress_beats[port];
         bit was_in_cell = board.ingress_in_cell[port];
