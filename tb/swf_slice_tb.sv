@@ -4,6 +4,7 @@ module swf_slice_tb;
   import swf_tb_pkg::*;
 
   localparam int RING_HISTORY = 8192;
+  localparam int CLOCK_HISTORY = 4096;
 
   // RUN OPTIONS
   string test_name = "workload";
@@ -167,6 +168,26 @@ module swf_slice_tb;
   int core_cycles_seen [RING_HISTORY];
   bit ring_reset_seen [RING_HISTORY];
   bit pin_reset_seen [RING_HISTORY];
+  longint ring_clock_cycle [RING_HISTORY];
+
+  // STATUS SNAPSHOTS
+  // The model's status values after every clk edge, and the reads that a
+  // snapshot collects.
+  typedef struct packed {
+    longint pass;
+    int     port;
+    int     register_index;
+    int     data;
+  } snapshot_read_t;
+  int status_clock_history [CLOCK_HISTORY][PORTS][4];
+  snapshot_read_t snapshot_reads [$];
+  bit snapshot_collect = 0;
+
+  // ENABLE FOLLOWING
+  // Ports whose enable the model takes from their idle ingress, and the drain
+  // position seen when each was enabled again (8 for an empty drain).
+  logic [15:0] enable_follow = '0;
+  int reenable_position [PORTS][9];
 
   // CLOCK GENERATION
   initial begin
@@ -414,6 +435,31 @@ module swf_slice_tb;
     return cycle + offset + to_slot_end + 24 - t;
   endfunction
 
+  // ENABLES FROM THE INGRESS
+  // An idle ingress with an empty queue has ingress_ready high exactly while
+  // its port is enabled, and the egress of that port follows the same enable
+  // in the same cycle. The model takes the enable of a followed port from
+  // there, since the ring's write reaches the core two to three cycles late.
+  function automatic void follow_enables();
+    for (int port = 0; port < PORTS; port++) begin
+      if (!enable_follow[port] || !model.known() || model.next_in_reset()
+          || ingress_ready[port] === model.enable[port]) begin
+        continue;
+      end
+      if (ingress_ready[port]) begin
+        int position = 8;
+        if (model.held[port].size() > 0) begin
+          position = (model.held[port][0].first ? 0 : 4) + model.beat_index[port];
+        end
+        reenable_position[port][position]++;
+      end else begin
+        // The rest of a cell cut by the disable is discarded.
+        board.egress_in_cell[port] = 0;
+      end
+      model.set_enable(port, ingress_ready[port]);
+    end
+  endfunction
+
   // SAMPLING
   always @(negedge clk) begin
     if (started) begin
@@ -427,6 +473,7 @@ module swf_slice_tb;
     bit restart_window;
 
     now_cycle = cycle;
+    follow_enables();
     model.predict();
     if (trace) begin
       print_trace();
@@ -502,6 +549,11 @@ module swf_slice_tb;
     // Restarting ports offer a flagged beat through the first cycle out of reset.
     restart_window = !model.known() || model.in_reset || model.next_in_reset();
     model.advance(accepted, ingress_first, ingress_data, egress_ready, rst_n);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int register = 1; register < 4; register++) begin
+        status_clock_history[cycle % CLOCK_HISTORY][port][register] = model.status_value(port, register);
+      end
+    end
     generate_next(accepted, restart_window);
     cycle++;
   endtask
@@ -640,6 +692,9 @@ module swf_slice_tb;
         fail($sformatf("%s: register %0d of port %0d read %0d, model has %0d", name, register, port, data,
                        model.status_value(port, register)));
       end
+      if (snapshot_collect && status == 1 && !sent[31] && model_exact && must_serve) begin
+        snapshot_reads.push_back('{pass, port, register, data});
+      end
 
       // A ring reset clears the copies, so a read served after it carries zero or a newer copy.
       if (status == 1 && !sent[31] && model_exact && ring_reset_between(pass - 40, pass) && !core_reset_between(pass - 40, pass)
@@ -668,6 +723,7 @@ module swf_slice_tb;
         end
       end
       ring_reset_seen[ring_cycle] = !ring_rst_n || !drive_ring_rst_n;
+      ring_clock_cycle[ring_cycle] = cycle;
     end
     #(2ns);
     ring_rst_n = drive_ring_rst_n;
@@ -773,6 +829,85 @@ module swf_slice_tb;
     end
     ring_wait();
   endtask
+
+  // STATUS SNAPSHOTS
+  // Reads sent from port 15 down to port 0 in consecutive ring cycles pass
+  // their nodes in one ring cycle, so they are answered from one copy, whose
+  // counters and marks the core captured in one clk cycle. Each port reads its
+  // FAIL_COUNT, or the given high-water mark where hwm_ports has its bit set.
+  task automatic read_status_snapshot(logic [15:0] hwm_ports = '0, int hwm_register = 2);
+    if (trace) begin
+      return;
+    end
+    ring_wait();
+    snapshot_reads.delete();
+    snapshot_collect = 1;
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      ring_read(4 * port + (hwm_ports[port] ? hwm_register : 1));
+    end
+    ring_wait();
+    snapshot_collect = 0;
+    check_snapshot(PORTS);
+  endtask
+
+  // One clk cycle must give every value of the snapshot. Each value may lie
+  // two cycles from it, because the model counts a failed attempt in the
+  // cycle before the one in which the port group reports it.
+  function automatic void check_snapshot(int reads);
+    longint pass;
+    longint first;
+    longint last;
+    bit found = 0;
+    if (snapshot_reads.size() != reads) begin
+      fail($sformatf("snapshot: %0d of %0d reads were served", snapshot_reads.size(), reads));
+      return;
+    end
+    pass = snapshot_reads[0].pass;
+    foreach (snapshot_reads[index]) begin
+      if (snapshot_reads[index].pass != pass) begin
+        fail("snapshot: the reads passed their nodes in different ring cycles");
+        return;
+      end
+    end
+    if (pass >= RING_HISTORY) begin
+      fail("snapshot: taken after the end of the ring history");
+      return;
+    end
+    last = ring_clock_cycle[pass] + 2;
+    first = ring_clock_cycle[pass] - 250;
+    if (first < cycle - CLOCK_HISTORY + 4) begin
+      first = cycle - CLOCK_HISTORY + 4;
+    end
+    if (first < 2) begin
+      first = 2;
+    end
+
+    for (longint moment = first; moment <= last && !found; moment++) begin
+      bit all_matched = 1;
+      foreach (snapshot_reads[index]) begin
+        snapshot_read_t read = snapshot_reads[index];
+        bit matched = 0;
+        for (longint near = moment - 2; near <= moment + 2; near++) begin
+          matched |= status_clock_history[near % CLOCK_HISTORY][read.port][read.register_index] == read.data;
+        end
+        all_matched &= matched;
+      end
+      found = all_matched;
+    end
+
+    if (found) begin
+      $display("snapshot: %0d reads in ring cycle %0d agree with one clk cycle", reads, pass);
+    end else begin
+      fail($sformatf("snapshot: the reads that passed their nodes in ring cycle %0d hold no single clk cycle's counts",
+                     pass));
+      foreach (snapshot_reads[index]) begin
+        snapshot_read_t read = snapshot_reads[index];
+        fail($sformatf("snapshot: register %0d of port %0d read %0d, model had %0d 30 cycles before the pass",
+                       read.register_index, read.port, read.data,
+                       status_clock_history[(ring_clock_cycle[pass] - 30) % CLOCK_HISTORY][read.port][read.register_index]));
+      end
+    end
+  endfunction
 
   // TRAFFIC CONTROL
   task automatic traffic(int load, int ready, int dest = -1);
@@ -996,6 +1131,15 @@ module swf_slice_tb;
     bit all_full;
     int waited = 0;
     traffic(100, 0);
+
+    // Failed attempts and high-water marks climb together while the queues
+    // fill, and each snapshot must still come from one clk cycle.
+    if (!trace) begin
+      ring_cycles(30);
+      for (int round = 0; round < 4; round++) begin
+        read_status_snapshot(round % 2 == 0 ? 16'haaaa : 16'h5555, 2 + round / 2);
+      end
+    end
     while (waited < 2600) begin
       all_full = 1;
       for (int port = 0; port < PORTS; port++) begin
@@ -1025,6 +1169,9 @@ module swf_slice_tb;
     ring_read(4 * 0 + 1);
     ring_read(4 * 9 + 1);
     ring_wait();
+
+    // Every head fails on every plane now, so all counters climb together.
+    read_status_snapshot();
 
     // A clear while the queues are full leaves the depth as the mark.
     ring_write(4 * 0 + 2, 1);
@@ -1311,6 +1458,83 @@ module swf_slice_tb;
     traffic(90, 90);
     cycles(400);
     drain(1500);
+
+    reenable_sweep();
+  endtask
+
+  // Four egress ports, one at each place of its port group, are disabled and
+  // enabled again until each has been enabled with every beat of a cell at
+  // the head of its drain. Their ingress stays idle, so the model follows
+  // their enables exactly and checks the drop to the next cell in every cycle.
+  task automatic reenable_sweep();
+    int watched [4] = '{3, 5, 9, 15};
+    logic [15:0] mask = '0;
+    bit covered = 0;
+    int rounds = 0;
+    foreach (watched[index]) begin
+      mask[watched[index]] = 1;
+    end
+    traffic(100, 100);
+    for (int port = 0; port < PORTS; port++) begin
+      dest_allowed[port] = mask;
+      for (int position = 0; position < 9; position++) begin
+        reenable_position[port][position] = 0;
+      end
+    end
+    foreach (watched[index]) begin
+      load_percent[watched[index]] = 0;
+      ready_percent[watched[index]] = 85;
+      egress_exempt[watched[index]] = 1;
+      board.losable_dest[watched[index]] = 1;
+      board.mark_losable(watched[index]);
+    end
+    enable_follow = mask;
+    cycles(300);
+
+    // Off for 4 to 7 ring cycles, on for 7 to 12
+    while (!covered && rounds < 80) begin
+      foreach (watched[index]) begin
+        ring_write(4 * watched[index], 0);
+      end
+      ring_cycles(4 + random_below(4));
+      foreach (watched[index]) begin
+        ring_write(4 * watched[index], 1);
+      end
+      ring_cycles(7 + random_below(6));
+      rounds++;
+      covered = 1;
+      foreach (watched[index]) begin
+        for (int position = 0; position < 8; position++) begin
+          covered &= reenable_position[watched[index]][position] > 0;
+        end
+      end
+    end
+    ring_wait();
+    ring_cycles(3);
+    enable_follow = '0;
+
+    $write("disable: drain positions at re-enable in %0d rounds by port:", rounds);
+    foreach (watched[index]) begin
+      $write(" %0d:", watched[index]);
+      for (int position = 0; position < 9; position++) begin
+        $write("%0s%0d", position == 0 ? "" : "/", reenable_position[watched[index]][position]);
+      end
+    end
+    $display("");
+    foreach (watched[index]) begin
+      if (!model.enable[watched[index]]) begin
+        fail($sformatf("disable: port %0d still disabled after the sweep", watched[index]));
+      end
+      for (int position = 0; position < 8; position++) begin
+        if (reenable_position[watched[index]][position] == 0) begin
+          fail($sformatf("disable: port %0d never enabled with word %0d beat %0d at the head of its drain",
+                         watched[index], position / 4, position % 4));
+        end
+      end
+      egress_exempt[watched[index]] = 0;
+      board.losable_dest[watched[index]] = 0;
+    end
+    drain(2500);
   endtask
 
   task automatic test_registers();
