@@ -177,6 +177,13 @@ def main():
             report.item(f"{name}/renamed_nets", renamed == 0,
                         f"{renamed:.0f} nets that the netlist renamed and the SPEF names otherwise"
                         + (f", such as {' '.join(examples)}" if examples else ""))
+            floating = number(figures, "floating_drivers")
+            if floating is None:
+                report.item(f"{name}/floating_drivers", False, f"the session reported no count of floating drivers, log {log}",
+                            may_pend=False)
+            elif floating:
+                print(f"NOTE {name}: {floating:.0f} output pins drive no net or a net without loads, and need no parasitics, such as "
+                      + " ".join(figures["floating_drivers"][1:4]))
         for side in ("setup", "hold"):
             values = figures.get(f"{side}_worst_ps")
             slack = number(figures, f"{side}_worst_ps")

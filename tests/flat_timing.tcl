@@ -48,6 +48,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
 }
 set missing {}
 set renamed {}
+set floating {}
 set listed [lmap line [regexp -all -inline -line {^\s+\S+$} $annotation] {string trim $line}]
 if {[llength $listed] != $unannotated + $partial} {
   error "the parasitic annotation report lists [llength $listed] drivers, not [expr {$unannotated + $partial}]"
@@ -57,6 +58,16 @@ if {[llength $listed] > 1000} {
 } else {
   foreach name $listed {
     set pin [get_pins -quiet $name]
+    # An output pin that drives no net, or a net without loads, has nothing
+    # to annotate.
+    if {$pin ne ""} {
+      set driven [get_nets -quiet -of_objects $pin]
+      if {$driven eq "" || ([llength [get_pins -quiet -of_objects $driven]] == 1
+                            && [get_ports -quiet -of_objects $driven] eq "")} {
+        lappend floating $name
+        continue
+      }
+    }
     if {$pin ne ""} {
       set net [get_full_name [get_property $pin net]]
     } elseif {[get_ports -quiet $name] ne ""} {
@@ -73,6 +84,7 @@ if {[llength $listed] > 1000} {
 }
 figure unannotated_drivers [llength $missing] {*}[lrange $missing 0 4]
 figure renamed_unannotated_nets [llength $renamed] {*}[lrange $renamed 0 4]
+figure floating_drivers [llength $floating] {*}[lrange $floating 0 4]
 
 # CONSTRAINTS OF THE MODE
 # The SDC places its port budgets at the mean clock arrival of the built tree.
