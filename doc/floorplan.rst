@@ -221,7 +221,7 @@ planes            M5      0.120        10.8         straps
 planes            M6      0.288        10.8         straps, pins
 top               M5, M6  as above     5.4          channel straps
 top               M7      0.544        10.8         straps
-top               M8, M9  1.600        21.6         mesh, M9 pins
+top               M8, M9  1.800        8.64         mesh, M9 pins
 ================= ======= ============ ============ ==============
 
 The SRAMs carry their supplies on M4 bars across the whole macro, and the M5
@@ -230,7 +230,12 @@ the port group's, because the band is wire-bound and draws little current.
 At the top, M7 straps join the partitions' M6 pins wherever they cross, with
 via cuts 0.34 um apart across the strap and 0.08 um along it, and the M8 to M9 vias use a cut pitch
 of 0.114 um, since pdngen's default arrays break the kit's spacing rules
-above M6.
+above M6. The mesh carries the four port groups' current from the bumps to
+the M7 straps, and M9 is the most resistive layer of the stack. Its straps
+and M8's are 1.8 um wide, close to the kit's 2 um limit, and 8.64 um apart,
+so one or two straps of each net lie under every 16 um bump pad. With 1.6 um
+straps 21.6 um apart the top's grid dropped 3.1% on VDD and 3.7% on VSS in
+the sign-off run on the third layout, against its 2% share.
 
 Scan
 ====
