@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--blackbox", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--constant", action="append", default=["scan_en=0"],
+                        help="an input held at a value, as NAME=VALUE")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800)
@@ -94,6 +96,8 @@ def main():
             control_rule="off" if len(arguments.clock) > 1 else "on",
             budget=arguments.budget,
             threads=arguments.threads,
+            constants=", ".join(f"{name}: {value}" for name, value in
+                                dict(item.split("=", 1) for item in arguments.constant).items()),
         )
     if physical:
         job += "ignored_cells: [" + ", ".join(f"'{cell}'" for cell in physical) + "]\n"
