@@ -52,7 +52,10 @@ def main():
     if refused:
         raise SystemExit(f"gds: no layout for {len(refused)} cells, such as {refused[:5]}")
 
-    layout.write(arguments.gds_file)
+    # Without timestamps the same layout streams to the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.gds_file, options)
     print(f"gds: {top.name} with {top.child_cells()} cell masters, {len(missing)} without layout ({sorted(set(missing))}),"
           f" written to {arguments.gds_file}")
 
