@@ -51,12 +51,15 @@ $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),\
 # EQUIVALENCE
 # The synthesized netlist is checked unless EQUIVALENCE_NETLIST_<level> names
 # a later one. A netlist with stitched chains also names its scan outputs in
-# EQUIVALENCE_REMOVED_PORTS_<level>, since the RTL ties them low.
+# EQUIVALENCE_REMOVED_PORTS_<level>, since the RTL ties them low. scan_en is
+# held at 0, and each level names its other scan enables.
+EQUIVALENCE_CONSTANTS_$(TOP) := scan_en_ring=0
 equivalence-%: $(BUILD)/synth/$$*/$$*.v $$(EQUIVALENCE_NETLIST_$$*)
 	$(CHECK_EQUIVALENCE) --folder $(BUILD)/equivalence/$* --top $* \
 	  --netlist $(or $(EQUIVALENCE_NETLIST_$*),$(BUILD)/synth/$*/$*.v) --stages $(BUILD)/synth/$*/stages \
 	  $(addprefix --clock ,$(call clock_ports,$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
-	  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS_$*)) $(call rtl_files,$*)
+	  $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS_$*)) $(addprefix --constant ,$(EQUIVALENCE_CONSTANTS_$*)) \
+	  $(call rtl_files,$*)
 
 equivalence: $(addprefix equivalence-,$(LEVELS))
 

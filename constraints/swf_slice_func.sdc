@@ -12,10 +12,11 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# SCAN ENABLE
-# Function mode holds scan_en low, which keeps the scan multiplexers on their
-# data inputs and the clock gates' test enables off.
+# SCAN ENABLES
+# Function mode holds both scan enables low, which keeps the scan multiplexers
+# on their data inputs and the clock gates' test enables off.
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en_ring]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -43,7 +43,6 @@ set_output_delay {*}$core -max 450 $egress_outputs
 set_output_delay {*}$core -min 0 $egress_outputs
 
 # CORE SCAN CHAINS
-# scan_en reaches the registers of both clocks, so it is timed against each.
 set_input_delay {*}$core -max 5000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 5000 [get_ports $core_scan_in]
@@ -60,15 +59,8 @@ set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # RING SCAN CHAIN
-set_input_delay {*}$ring -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
-
-# scan_en carries one arrival for each clock's chains. Its arrival against one
-# clock says nothing about the registers of the other, which its own arrival
-# times, so those pairings are not paths (without this the crossing bound
-# below would hold a 5 ns input to 1 ns).
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_input_delay {*}$ring -max 5000 [get_ports scan_en_ring]
+set_input_delay {*}$ring -min 0 [get_ports scan_en_ring]
 set_input_delay {*}$ring -max 5000 [get_ports {scan_in[20]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$ring -max 5000 [get_ports {scan_out[20]}]

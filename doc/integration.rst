@@ -69,6 +69,8 @@ Scan
 
 The block has full mux-D scan with 21 chains: 20 on ``clk`` and one on
 ``ring_clk``. Each chain's ports are timed against its own clock in shift
-mode, with 5 ns budgets. ``scan_en`` is 0 in function mode. The flip-flops of
+mode, with 5 ns budgets. ``scan_en`` enables chains 0 to 19 and
+``scan_en_ring`` chain 20, each timed against its chain's clock, and both are 0
+in function mode. The flip-flops of
 ASAP7's scan cells have only an inverted output, so a chain inverts data when
 it holds an odd number of flops.

@@ -29,7 +29,8 @@ ring_in_valid     in    1      ring    a frame is on ring_in_data
 ring_in_data      in    32     ring    frame
 ring_out_valid    out   1      ring    a frame is on ring_out_data
 ring_out_data     out   32     ring    frame
-scan_en           in    1              shift enable, 0 in function mode
+scan_en           in    1      clk     shift enable of chains 0 to 19, 0 in function mode
+scan_en_ring      in    1      ring    shift enable of chain 20, 0 in function mode
 scan_in           in    21             chains 0 to 19 on clk, 20 on ring_clk
 scan_out          out   21             as scan_in
 ================= ===== ====== ======= =======================================

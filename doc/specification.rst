@@ -376,8 +376,10 @@ Scan and clock gating
 =====================
 
 Every level has full mux-D scan. Chains never mix clocks, and each chain's
-scan ports are timed against its own clock in shift mode. ``scan_en`` is held at
-0 by case analysis in function mode. The chains are stitched after placement;
+scan ports are timed against its own clock in shift mode. At the slice,
+``scan_en`` enables the chains on ``clk`` and ``scan_en_ring`` the chain on
+``ring_clk``, so that no scan enable crosses between the asynchronous clocks.
+Both are held at 0 by case analysis in function mode. The chains are stitched after placement;
 the RTL declares the ports and ties the outputs low.
 
 Clock gates sit behind ``swf_clock_gate``, with ``scan_en`` on the test enable.
@@ -555,7 +557,8 @@ Ports                                   Clock         Slice       Port group
 ``egress_first``, ``egress_data``
 ``ring_in_*``                           ring_clk      5 ns in
 ``ring_out_*``                          ring_clk      5 ns out
-``scan_in``, ``scan_en`` (shift)        chain's clock 5 ns in     5.05 ns in
+``scan_in``, ``scan_en``,               chain's clock 5 ns in     5.05 ns in
+``scan_en_ring`` (shift)
 ``scan_out`` (shift)                    chain's clock 5 ns out    5.05 ns out
 ``scan_in`` (function)                  chain's clock 400 ps in   450 ps in
 ``scan_out`` (function)                 chain's clock 450 ps out  500 ps out
@@ -564,8 +567,10 @@ Ports                                   Clock         Slice       Port group
 - Chains 0 to 19 run on ``clk`` and chain 20 on ``ring_clk``. In function mode
   the ring chain keeps the 5 ns of the ring ports.
 - In shift mode both clocks have a 10 ns period. ``scan_en`` is timed against
-  both clocks, because it reaches registers of both domains. In function mode it
-  is held at 0 by case analysis.
+  ``clk`` and ``scan_en_ring`` against ``ring_clk``. With one enable for both,
+  its 5 ns budget against either clock made a crossing into the other that no
+  bound of one core period can hold. In function mode both are held at 0 by
+  case analysis.
 - ``rst_n`` and ``ring_rst_n`` are asynchronous and enter two-flop
   synchronizers, so they get a maximum delay of 1 ns and no hold check.
 

@@ -5,11 +5,17 @@ extract_routed routed
 read_tree_sdc
 
 # SCAN ENABLE IN SHIFT MODE
-# The function-mode constraints leave scan_en untimed, but in shift mode it
-# may change right at the registers' mean clock arrival. Its hold is timed
-# here as the shift constraints give it, so that this round mends it too.
+# The function-mode constraints leave the scan enables untimed, but in shift
+# mode each may change right at its registers' mean clock arrival. Their hold
+# is timed here as the shift constraints give it, so that this round mends it
+# too.
 foreach clock [all_clocks] {
-  set_input_delay -min 0 -add_delay {*}[at_mean_arrival [get_full_name $clock]] [get_ports $::cfg(scan.scan_enable)]
+  set name [get_full_name $clock]
+  set port $::cfg(scan.scan_enable)
+  if {[info exists ::cfg(scan.clock_enables.$name)]} {
+    set port $::cfg(scan.clock_enables.$name)
+  }
+  set_input_delay -min 0 -add_delay {*}[at_mean_arrival $name] [get_ports $port]
 }
 report_stage_timing routed
 set block [ord::get_db_block]

@@ -85,11 +85,11 @@ proc filtered_sdc {name patterns} {
   return $path
 }
 
-# The flow times function mode with scan_en left free, so that the shift
-# paths from each scan flop to the next get hold repair too. Sign-off's modes
-# then hold scan_en by case analysis.
+# The flow times function mode with the scan enables left free, so that the
+# shift paths from each scan flop to the next get hold repair too. Sign-off's
+# modes then hold them by case analysis.
 proc read_flow_sdc {} {
-  read_sdc [filtered_sdc flow {{^\s*set_case_analysis\s+0\s+\[get_ports scan_en\]}}]
+  read_sdc [filtered_sdc flow {{^\s*set_case_analysis\s+0\s+\[get_ports scan_en(_ring)?\]}}]
 }
 
 proc read_timing_setup {} {

@@ -208,7 +208,7 @@ proc remove_constant {net} {
 
 # Builds a buffer tree on a net: loads go to leaf buffers in groups of the
 # given fanout, taken in location order, and so on up to the port.
-proc buffer_tree {net loads fanout master level} {
+proc buffer_tree {net loads fanout master level {prefix scan_enable}} {
   if {[llength $loads] <= $fanout} {
     foreach iterm $loads {
       $iterm connect $net
@@ -232,7 +232,7 @@ proc buffer_tree {net loads fanout master level} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set name "scan_enable_${level}_$count"
+    set name "${prefix}_${level}_$count"
     set buffer [odb::dbInst_create $::block $master $name]
     # A net may not share its buffer's name, or a netlist reader takes the
     # two for one object.
@@ -246,7 +246,7 @@ proc buffer_tree {net loads fanout master level} {
     lappend inputs [$buffer findITerm A]
     incr count
   }
-  buffer_tree $net $inputs $fanout $master [expr {$level + 1}]
+  buffer_tree $net $inputs $fanout $master [expr {$level + 1}] $prefix
 }
 
 # PARTITION SEGMENTS
@@ -296,6 +296,7 @@ if {[info exists ::cfg(scan.clock_chains.clk)]} {
 # segments allow. Each chain's share is a strip of the die by x, which it runs
 # through in bands of 10 um, starting with the band nearest its head.
 set chain_file [open [layout_output scan_chains.txt] w]
+set own_enable [dict create]
 foreach entry $plan {
   lassign $entry clock first count
   if {![dict exists $by_clock $clock]} {
@@ -359,6 +360,11 @@ foreach entry $plan {
     set order [serpentine $strip 10.0 [expr {$start_y > $middle_y ? "decreasing" : "increasing"}]]
     lappend order [lindex $tails $chain]
     stitch_chain $order [expr {$first + $chain}] [lindex $heads $chain]
+    if {[info exists ::cfg(scan.clock_enables.$clock)]} {
+      foreach inst $order {
+        dict set own_enable [$inst getName] $::cfg(scan.clock_enables.$clock)
+      }
+    }
     set length [expr {[lindex $segments $chain] - 1 + [llength $order]}]
     puts $chain_file [list $::env(LEVEL) [expr {$first + $chain}] $clock $length]
     puts [format "scan: chain %d on %s, %d registers after a segment of %d, ends on %s" [expr {$first + $chain}] $clock \
@@ -370,15 +376,33 @@ if {[dict size $by_clock] > 0} {
   error "scan: registers on clocks without chains: [dict keys $by_clock]"
 }
 
-# SCAN ENABLE TREE
-set enable_net [[$block findBTerm $::cfg(scan.scan_enable)] getNet]
+# SCAN ENABLE TREES
+# A clock with an enable port of its own takes its registers' scan enables
+# off the common one, so that each enable is timed against one clock.
+set enable_port $::cfg(scan.scan_enable)
+set enable_net [[$block findBTerm $enable_port] getNet]
 $enable_net setDoNotTouch 0
-set loads {}
+set enable_loads [dict create $enable_port {}]
 foreach iterm [$enable_net getITerms] {
-  lappend loads $iterm
+  set name [[$iterm getInst] getName]
+  set port [expr {[dict exists $own_enable $name] ? [dict get $own_enable $name] : $enable_port}]
+  dict lappend enable_loads $port $iterm
   $iterm disconnect
 }
-buffer_tree $enable_net $loads $::cfg(scan.scan_enable_leaf_fanout) \
-  [[ord::get_db] findMaster $::cfg(scan.scan_enable_buffer)] 0
-puts "scan: scan enable drives [llength $loads] pins through a buffer tree"
+dict for {port loads} $enable_loads {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $port for the scan enables of its clock"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  $net setDoNotTouch 0
+  buffer_tree $net $loads $::cfg(scan.scan_enable_leaf_fanout) \
+    [[ord::get_db] findMaster $::cfg(scan.scan_enable_buffer)] 0 \
+    [expr {$port eq $enable_port ? "scan_enable" : $port}]
+  puts "scan: $port drives [llength $loads] pins through a buffer tree"
+}
 global_connect

@@ -21,6 +21,7 @@ module swf_slice (
 
   input  logic          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic          scan_en_ring,         // shift enable of the ring chain
   input  logic [20:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [20:0]   scan_out
@@ -318,7 +319,9 @@ module swf_slice (
   );
 
   // SCAN
-  // Chain 20 holds the ring-clock registers once the chains are stitched.
+  // Chain 20 holds the ring-clock registers once the chains are stitched,
+  // and scan_en_ring drives their scan enables, so that each enable is timed
+  // against one clock.
   assign scan_out[20] = 1'b0;
 
   // PORT STATUS

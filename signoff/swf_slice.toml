@@ -46,7 +46,7 @@ lib = { slow = "$planes_slow", typical = "$planes_typical", fast = "$planes_fast
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_en_ring = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flip-flops for scan flops after the floorplan and stitches the chains after the first global placement"

@@ -38,6 +38,7 @@ module swf_slice_tb;
   logic ring_out_valid;
   logic [31:0] ring_out_data;
   logic scan_en = 0;
+  logic scan_en_ring = 0;
   logic [20:0] scan_in = '0;
   logic [20:0] scan_out;
 
@@ -59,6 +60,7 @@ module swf_slice_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (scan_en),
+    .scan_en_ring   (scan_en_ring),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );

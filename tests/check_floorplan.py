@@ -493,32 +493,44 @@ def check_chains(level, config, layout, macros, report):
     report.item(level, "chain_balance", balanced and bool(by_clock), f"lengths {{{'; '.join(balance)}}}")
     report.item(level, "chain_ends", not sync_ends, f"{len(sync_ends)} chains end on a synchronizer's first stage {sync_ends[:2]}")
 
-    # Scan enable through a buffer tree
-    enable = layout["pins"].get(scan["scan_enable"], {}).get("net")
+    # Scan enables through buffer trees, each clock's own enable to exactly
+    # that clock's scan flops
+    clock_enables = scan.get("clock_enables", {})
+    ports = [scan["scan_enable"]] + list(clock_enables.values())
     fanout = scan["scan_enable_leaf_fanout"]
     worst = 0
-    reached = 0
-    frontier = [enable] if enable else []
-    visited = set()
-    while frontier:
-        net = frontier.pop()
-        if net in visited:
+    reached = {}
+    for port in ports:
+        net = layout["pins"].get(port, {}).get("net")
+        if net is None:
             continue
-        visited.add(net)
-        terms = [(inst, pin) for inst, pin in loads.get(net, []) if inst != "PIN"]
-        sinks = [term for term in terms if term[1] != "Y" and not (driver_of(net, layout, macros) == term)]
-        worst = max(worst, len(sinks))
-        for inst, pin in sinks:
-            if pin == "SE":
-                reached += 1
-            elif re.match(r"(CK)?(BUF|INV)|HB", layout["components"].get(inst, {}).get("master", "")):
-                output = net_of.get(inst, {}).get("Y")
-                if output:
-                    frontier.append(output)
+        reached[port] = 0
+        frontier = [net]
+        visited = set()
+        while frontier:
+            net = frontier.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            terms = [(inst, pin) for inst, pin in loads.get(net, []) if inst != "PIN"]
+            sinks = [term for term in terms if term[1] != "Y" and not (driver_of(net, layout, macros) == term)]
+            worst = max(worst, len(sinks))
+            for inst, pin in sinks:
+                if pin == "SE":
+                    reached[port] += 1
+                elif re.match(r"(CK)?(BUF|INV)|HB", layout["components"].get(inst, {}).get("master", "")):
+                    output = net_of.get(inst, {}).get("Y")
+                    if output:
+                        frontier.append(output)
     enables = sum(1 for component in layout["components"].values()
                   if "SE" in macros.get(component["master"], {}).get("pins", {}))
-    report.item(level, "scan_enable_tree", enable is not None and reached == enables and worst <= fanout,
-                f"{reached} of {enables} SE pins reached, largest fanout {worst}, limit {fanout}")
+    own = all(reached.get(port) == sum(count for _, count in by_clock.get(clock, []))
+              for clock, port in clock_enables.items())
+    report.item(level, "scan_enable_tree", len(reached) == len(ports) and sum(reached.values()) == enables
+                and own and worst <= fanout,
+                f"{sum(reached.values())} of {enables} SE pins reached ("
+                + ", ".join(f"{port} {count}" for port, count in reached.items())
+                + f"), largest fanout {worst}, limit {fanout}")
 
 
 def main():

@@ -12,7 +12,7 @@ PARTITIONS = ("swf_port_group", "swf_planes")
 TOP = "swf_slice"
 LEVELS = (*PARTITIONS, TOP)
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-WEST_PORTS = re.compile(r"^(clk|ring_clk|rst_n|ring_rst_n|ring_in_\w+|ring_out_\w+|scan_en|scan_in|scan_out)$")
+WEST_PORTS = re.compile(r"^(clk|ring_clk|rst_n|ring_rst_n|ring_in_\w+|ring_out_\w+|scan_en|scan_en_ring|scan_in|scan_out)$")
 CELL_PORTS = re.compile(r"^(ingress|egress)_(valid|ready|first|data)$")
 
 

@@ -206,7 +206,7 @@ def bench(module, lengths, inverted, clocks, cycles):
         direction, text = declaration(module, port)
         lines.append(f"  {text};")
         if direction == "input" and port not in clocks and port != "scan_in":
-            value = "'1" if port in ("scan_en",) or re.fullmatch(r"(\w+_)?rst_n", port) else "'0"
+            value = "'1" if port in ("scan_en", "scan_en_ring") or re.fullmatch(r"(\w+_)?rst_n", port) else "'0"
             held.append(f"  assign {port} = {value};")
     lines.append("  logic shift_clock = 1'b0;")
     lines.append("")
