@@ -383,34 +383,24 @@ Every level now runs from its netlist to a filled, routed layout with its
 GDS, and each partition also to its LEF abstract and its three timing views.
 The top was built on the partitions' final views. Timing is the flow's own,
 on extracted wires, one session for each mode and corner as sign-off reads
-it. The setup figures are for function mode, where the clock is fastest.
+it, for the layouts of commit 35e4f25 (third layout record). The setup
+figures are for function mode, where the clock is fastest.
 
 ================ =========== =========== ========= =========== ========== ===========
 Level            Setup, SS   Hold, FF    Overflow  Router DRC  Cells      Utilization
 ================ =========== =========== ========= =========== ========== ===========
-port group       +5.4 ps     +7.9 ps     1 track   0           41,395     57%
-planes           +25.3 ps    +10.0 ps    23 tracks 0           23,893     7%
-top              +33.6 ps    +13.5 ps    0         0           21,564     92% with blocks
+port group       +12.5 ps    +9.9 ps     2 tracks  0           38,775     56.4%
+planes           +25.8 ps    +12.0 ps    12 tracks 0           23,899     6.4%
+top              +45.5 ps    +8.0 ps     2 tracks  0           22,710     92% with blocks
 ================ =========== =========== ========= =========== ========== ===========
 
-- The overflow is that of the first global route, before repair, and the
-  router's own estimate of its tightest spot stayed at or under 102% of what
-  detailed routing can fill. Detailed routing and the ECO round left no
-  violation at any level.
-- Setup TNS and hold TNS are 0 at every level in function mode, and the
-  partitions are clean in shift mode too. The top misses setup in shift mode,
-  because ``scan_en`` carries an input delay on both clocks and the clock
-  crossing bounds of 1 ns then apply to it (5,000 ps of input delay against a
-  1,000 ps bound). Its hold in shift mode is clean, once the ECO round has
-  padded ``scan_en`` to the reset synchronizer beside its port.
-- The forward half of the dispatch loop in the planes has +27.6 ps at SS with
-  the 200 ps reserve kept in its input delay, and the backward half +87.1 ps.
-  The port group's result inputs are its tightest paths (+5.4 ps of setup at
-  SS, +7.9 ps of hold at FF).
-- SLVT cells are 3.8% of the port group, 14.9% of the planes and 4.0% of the
-  top, and 5% of the whole slice.
-- Cell counts leave out taps and fill, and include 830 clock buffers and
-  about 11,000 hold buffers in the port group.
+- The overflow is that of the global route after its repair. Detailed routing
+  and the ECO round left no violation at any level.
+- Setup TNS and hold TNS are 0 at every level in both modes. The port group's
+  hold in shift mode keeps only 2.8 ps, from ``scan_en`` to a stream
+  register's scan enable.
+- Cell counts leave out taps and fill, and come from sign-off's placement
+  figures. SLVT cells are 4.9% of the whole slice.
 
 Each level took a few minutes on 4 threads. The port group's stages from
 global placement to fill took 25, 12, 42, 52, 21, 32 and 9 s, with at most

@@ -7,8 +7,9 @@ of its own beside this file. Slack is at SS with 5% OCV and 30 ps setup
 uncertainty unless the row says otherwise, and comes from the flow's own
 timer; sign-off figures are marked as such. Hold is at FF. Area is standard
 cells and macros of the level itself. A dash means the stage did not produce
-the figure. The commit is that of the RTL; layout runs used the flow as first
-committed in df45864.
+the figure. The commit is that of the RTL; layout runs before the third
+layout used the flow as first committed in df45864, and the third layout's
+runs were made from their commit as a whole.
 
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 Run                            Level        Stage reached  WNS (ps)  TNS (ps)  Hold    Overflow      DRC   Area (um2)       Commit
@@ -30,6 +31,10 @@ Run                            Level        Stage reached  WNS (ps)  TNS (ps)  H
 ``second_layout``              port group   sign-off (2)   -2.3 (1)  -3.1      +4.1    \-            0     \-               4629992
 ``second_layout``              planes       sign-off (2)   +19.5 (1) 0         +13.2   14 tracks     0     \-               4629992
 ``second_layout``              top          final layout   +19.6     0         +11.6   0             0     \-               4629992
+``third_layout``               port group   sign-off       +14.0 (1) 0         +2.0    2 tracks      0     7,247 + 8 SRAMs  35e4f25
+``third_layout``               planes       sign-off       +26.3 (1) 0         +9.6    12 tracks     0     2,648            35e4f25
+``third_layout``               top          sign-off       +49.5 (1) 0         +5.7    2 tracks      0     3,417 + blocks   35e4f25
+``third_layout`` flat timing   slice        flat, SS, FF   +45.2     0         +9.5    \-            \-    \-               35e4f25
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 
 Records, each under its own title beside this table:
@@ -47,5 +52,9 @@ Records, each under its own title beside this table:
 
 - Second layout: every level rebuilt with the first runs' fixes, and the
   checks those fixes touch.
+- Third layout: the loop budget moved, the top's chains, drop and scan
+  enables mended, every level rebuilt from a clean checkout through the whole
+  sign-off, the project's own scripts, flat timing and the mutant survivors.
+- RTL freeze: the frozen RTL and what it stands on.
 
 (1) Sign-off's own figure. (2) Only the checks named in the record.
