@@ -211,6 +211,9 @@ signoff-scripts-cases: $(SCRIPTS_BUILD)/netlists/swf_planes/placed.v $(SCRIPTS_B
 	sed -f tests/cases/check_floorplan_cut_partition_chain.sed $(BUILD)/swf_slice/placed.def > $(CASES)/check_floorplan/swf_slice/placed.def
 	$(call expect_failure,python3 tests/check_floorplan.py --build $(CASES)/check_floorplan --platform $(PLATFORM_DIR) \
 	  $(LEVELS),check_floorplan_cut_partition_chain,check_floorplan/swf_slice/chain_count)
+	sed -f tests/cases/check_floorplan_ring_enable_on_scan_en.sed $(BUILD)/swf_slice/placed.def > $(CASES)/check_floorplan/swf_slice/placed.def
+	$(call expect_failure,python3 tests/check_floorplan.py --build $(CASES)/check_floorplan --platform $(PLATFORM_DIR) \
+	  $(LEVELS),check_floorplan_ring_enable_on_scan_en,check_floorplan/swf_slice/scan_enable_tree)
 	sed -f tests/cases/scan_shift_open_chain.sed $< > $(CASES)/scan_shift_open_chain.v
 	$(call expect_failure,$(call scan_shift_run,swf_planes,$(CASES)/scan_shift_open_chain.v,$(CASES)/scan_shift_open_chain),scan_shift_open_chain,\
 	  scan_shift/swf_planes/chain_0)
