@@ -233,6 +233,13 @@ netlists and parasitics:
   within 19.4 ps of the mean against a window of 30 ps. Port groups 2 and 3
   sit 13 ps later than 0 and 1 at SS.
 
+The design review's runs are in the bench that every level's sign-off ran:
+the core reset alone in mid-cell with ring reads during it (``core_reset``),
+the ring reset alone with the status registers read around it
+(``ring_reset``), and cells with the activity bit clear (``framing``). All
+eleven runs passed at every level, and on the synthesized and final netlists
+in sign-off's gate runs.
+
 Outline
 =======
 
