@@ -58,18 +58,16 @@ if {[llength $listed] > 1000} {
 } else {
   foreach name $listed {
     set pin [get_pins -quiet $name]
-    # An output pin that drives no net, or a net without loads, has nothing
-    # to annotate.
     if {$pin ne ""} {
+      # An output pin that drives no net, or a net without loads, has nothing
+      # to annotate.
       set driven [get_nets -quiet -of_objects $pin]
       if {$driven eq "" || ([llength [get_pins -quiet -of_objects $driven]] == 1
                             && [get_ports -quiet -of_objects $driven] eq "")} {
         lappend floating $name
         continue
       }
-    }
-    if {$pin ne ""} {
-      set net [get_full_name [get_property $pin net]]
+      set net [get_full_name $driven]
     } elseif {[get_ports -quiet $name] ne ""} {
       set net $name
     } else {
