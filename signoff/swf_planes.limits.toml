@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.030]
 name = "*"
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# The die that 54% utilization gives.
+[[goal]]
+figure = "die_area_um2"
+max = 6100

@@ -33,3 +33,9 @@ uncertainty_ns = [0.008, 0.030]
 # SRAM POWER FOR STATIC IR DROP
 [power]
 macro_mw.fakeram7_64x256 = 2.0
+
+# OUTLINE AT RTL FREEZE
+# The die that 56% utilization gives.
+[[goal]]
+figure = "die_area_um2"
+max = 36100

@@ -90,3 +90,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_port_gbps"
 min = 25.0
+
+# OUTLINE AT RTL FREEZE
+# The die that the utilization targets give: port groups at 56%, the planes
+# band at 54%, channels of 10 um and the edge margins of the floorplan.
+[[goal]]
+figure = "die_area_um2"
+max = 170000
