@@ -259,3 +259,6 @@ clean:
 
 .PHONY: synth equivalence early bench signoff ci model clean $(addprefix synth-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) \
   $(foreach level,$(LEVELS),$(addsuffix -$(level),$(LAYOUT_STAGES)))
+
+# REVISION B, HAND-OFF AND FURTHER SCRIPTS
+-include eco/eco.mk flow/handoff.mk tests/survivors.mk tests/cell_kinds.mk

@@ -214,3 +214,7 @@ planes-study: $(foreach height,$(PLANES_STUDY_HEIGHTS),$(foreach picture,global_
 check-floorplan: $(LAYOUT_PLACED)
 	$(PYTHON) tests/check_floorplan.py --build $(LAYOUT_BUILD) --platform $(PLATFORM_DIR) \
 	  $(if $(wildcard signoff/pending),--pending signoff/pending) swf_port_group swf_planes swf_slice
+
+# FURTHER LAYOUT RULES
+# Planes band attempts and port-group clock trials, each in a make include of its own.
+-include flow/band_regions.mk flow/band_pins.mk flow/sram_clock.mk
