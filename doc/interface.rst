@@ -70,10 +70,14 @@ Where requests meet
 ================================= ===============================================
 Case                              Outcome
 ================================= ===============================================
-Two active headers at one         The upper input (lower link number) wins. The
-element ask for one output        lower header is misrouted with its activity
-                                  cleared and fails on that plane. It tries the
-                                  next plane with the same header.
+Two active headers at one         Revision A: the upper input (lower link
+element ask for one output        number) wins. Revision B: the upper input wins
+                                  in a plane's even-numbered attempts after a
+                                  core reset (0, 2, ...) and the lower input in
+                                  its odd-numbered ones. The losing header is
+                                  misrouted with its activity cleared and fails
+                                  on that plane. It tries the next plane with
+                                  the same header.
 Several cells for one egress      Planes deliver in plane order. At most
 port in one slot                  ``deliver_free`` cells are delivered; the rest
                                   fail at the last stage and retry.
@@ -149,3 +153,15 @@ address 64 and above            0         the frame passes unchanged
 Status reads return the value at the last completed copy, which is at most
 about 12 ring cycles old while the core is running. A clear takes effect at
 the next copy; a read before that can still return the old value.
+
+Revisions
+=========
+
+Revision B differs from revision A only in which header wins a conflict at a
+banyan element (see where requests meet). It has the same ports, the same
+ring registers with the same addresses and reset values, and the same slot
+timing. Its planes hold one more register each, the priority register, which
+no port or ring register shows. A core reset sets it to 0, so both revisions
+behave alike in the first slot after a core reset. Under traffic that never
+makes two headers meet on one element output in a plane's odd-numbered
+attempts, the two revisions give the same outputs cycle for cycle.

@@ -233,6 +233,47 @@ Words of plane p pass through the plane on the data state in cycles 2p+3 to
 2p+18, with their valid bit beside them. The next copy, at the end of
 t = 2p+19, comes after the last word.
 
+Revision B priority
+-------------------
+
+Revision B is the next stepping. It changes only the element rule, so that
+the upper and lower inputs take turns in winning conflicts. Each plane holds
+one priority register, which is synchronously reset to 0 with the plane's
+other registers and toggles at the end of every t = 2p in which the plane's
+setup strobe is high. The planes leave a core reset in the same cycle as the
+slot sequencer, which is t = 0 of slot 0 with plane 0's strobe already high,
+so every plane sees exactly one strobe a slot and all four are in phase: in
+slot n after a core reset the lower input has priority when n is odd. While
+the register is 0 the element rule is revision A's table above. While it is
+1 the table reads:
+
+============================== ==========================================
+Inputs                         Setting
+============================== ==========================================
+lower active                   the lower input takes the output it asks for
+lower inactive, upper active   the upper input takes the output it asks for
+both inactive                  the setting of the element's last attempt
+============================== ==========================================
+
+When both are active and ask for the same output, the lower input then wins
+and the upper one goes the wrong way with its activity cleared. The output
+activity, the route and data state, the result path and the egress-full gate
+are those of revision A. In each element one 2:1 select in front of the
+setting (``upper_decides``) picks which input's activity decides, so the
+change adds one gate to each of the four stages on the forward half of the
+loop. The priority register is a scan flop of the core clock on one of the
+planes' chains (plane p on chain p), so each of those chains grows by one
+flop. No port of any level changes.
+
+Under a single hot spot the swap does not serve every ingress port. With
+every port offering to one egress port, each plane is a fixed tournament in
+which upper-input-wins ranks the ports in one strict order, and the swap gives
+the reverse order in odd slots. The two ports at the head of either order win
+plane 0 in turn and leave the ports in the middle of the order as starved as
+revision A leaves the high-numbered ones. The hot-spot figures of both
+revisions are in the runs, and a fairer rule would need more state than the
+one register a plane that revision B allows.
+
 Top register stage
 ------------------
 
