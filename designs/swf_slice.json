@@ -59,6 +59,7 @@
       "+test=ring_reset",
       "+test=full",
       "+test=hotspot",
+      "+test=hotspot_share",
       "+test=framing",
       "+test=disable",
       "+test=registers",

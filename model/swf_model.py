@@ -25,13 +25,19 @@ def stage_pairs(stage):
 STAGE_PAIRS = [stage_pairs(stage) for stage in range(STAGES)]
 
 
-def element_setting(upper_active, upper_bit, lower_active, lower_bit, last_cross):
-    """Return (cross, lower_loses) for one 2x2 element."""
+REVISIONS = ("A", "B")
+
+
+def element_setting(upper_active, upper_bit, lower_active, lower_bit, last_cross, lower_first=False):
+    """Return (cross, upper_loses, lower_loses) for one 2x2 element."""
+    conflict = upper_active and lower_active and lower_bit == upper_bit
+    if lower_first and lower_active:
+        return lower_bit == 0, conflict, False
     if upper_active:
-        return upper_bit == 1, lower_active and lower_bit == upper_bit
+        return upper_bit == 1, False, conflict
     if lower_active:
-        return lower_bit == 0, False
-    return last_cross, False
+        return lower_bit == 0, False, False
+    return last_cross, False, False
 
 
 # INGRESS
@@ -188,10 +194,13 @@ class Dispatcher:
 
 class Plane:
 
-    def __init__(self):
+    def __init__(self, revision="A"):
+        assert revision in REVISIONS
+        self.revision = revision
         self.reset()
 
     def reset(self):
+        self.lower_first = False
         self.cross = [[False] * (PORTS // 2) for _ in range(STAGES)]
         self.output_active = [0] * PORTS
         self.route_target = list(range(PORTS))
@@ -204,11 +213,13 @@ class Plane:
         for stage in range(STAGES):
             settings = self.cross[stage]
             for element, (upper, lower) in enumerate(STAGE_PAIRS[stage]):
-                cross, lower_loses = element_setting(
+                cross, upper_loses, lower_loses = element_setting(
                     link_active[upper], (link_destination[upper] >> STAGE_BITS[stage]) & 1,
                     link_active[lower], (link_destination[lower] >> STAGE_BITS[stage]) & 1,
-                    settings[element])
+                    settings[element], self.lower_first)
                 settings[element] = cross
+                if upper_loses:
+                    link_active[upper] = 0
                 if lower_loses:
                     link_active[lower] = 0
                 if cross:
@@ -219,6 +230,10 @@ class Plane:
         self.output_active = link_active
         for output, source in enumerate(link_source):
             self.route_target[source] = output
+
+        # Revision B swaps the priority at the end of every setup cycle.
+        if self.revision == "B":
+            self.lower_first = not self.lower_first
 
     def gated_outputs(self, delivered, deliver_free):
         return [int(self.output_active[output] and delivered[output] != deliver_free[output])
@@ -333,12 +348,13 @@ class EgressPort:
 
 class Slice:
 
-    def __init__(self, planes=4):
+    def __init__(self, planes=4, revision="A"):
         assert 1 <= planes <= 4
         self.planes = planes
+        self.revision = revision
         self.ingress = [IngressPort() for _ in range(PORTS)]
         self.dispatchers = [Dispatcher(planes) for _ in range(PORTS)]
-        self.plane_units = [Plane() for _ in range(planes)]
+        self.plane_units = [Plane(revision) for _ in range(planes)]
         self.egress = [EgressPort(planes) for _ in range(PORTS)]
         self.reset_history = [0] * RESET_DELAY
         self.all_enabled = [1] * PORTS

@@ -2,7 +2,7 @@ import argparse
 import random
 import sys
 
-from model.swf_model import ACTIVE_BIT, BEAT_MASK, PORTS, RESET_DELAY, SLOT_CYCLES, Slice
+from model.swf_model import ACTIVE_BIT, BEAT_MASK, PORTS, RESET_DELAY, REVISIONS, SLOT_CYCLES, Slice
 
 RESET_CYCLES = 5
 
@@ -100,14 +100,14 @@ def format_trace_block(cycle, rst_n, ingress_valid, ingress_first, ingress_ready
 
 
 def run(planes, slots, loads, destinations=None, seed=1, ready_probability=1.0,
-        reset_cycles=(), trace=None):
+        reset_cycles=(), trace=None, revision="A"):
     """Reset the slice, then offer cells for a number of slots.
 
     Cells arrive once a slot with each port's probability, and a load of 1 keeps
     ingress_valid high. Return the cycle of every accepted eighth beat for each port,
     counted from the first cycle out of the initial reset, with the sources, the sinks
     and the model."""
-    model = Slice(planes)
+    model = Slice(planes, revision)
     destinations = destinations or [list(range(PORTS))] * PORTS
     sources = [Source(port, loads[port], destinations[port], seed * 1000 + port) for port in range(PORTS)]
     sinks = [Sink(port) for port in range(PORTS)]
@@ -151,9 +151,49 @@ def run(planes, slots, loads, destinations=None, seed=1, ready_probability=1.0,
     return completions, sources, sinks, model
 
 
+def hot_spot_shares(revision, hot_port=5, start_slot=2, first_slot=64, slots=500, planes=4):
+    """Offer one cell a slot at every ingress port to one egress port, which drains at its full rate.
+
+    Beat 0 of the first cells is offered at t = 0 of start_slot after the core reset. Return the
+    cells of each ingress port taken at the egress port in the given slots, with the cycles in
+    which that port presented a beat."""
+    model = Slice(planes, revision)
+    idle = [0] * PORTS
+    ready = [1] * PORTS
+    for _ in range(RESET_DELAY + 1):
+        model.step(0, idle, idle, idle, ready)
+    for _ in range(RESET_DELAY):
+        model.step(1, idle, idle, idle, ready)
+    assert model.t == 0 and not model.in_reset
+
+    sources = [Source(port, 1.0, [hot_port], port) for port in range(PORTS)]
+    sink = Sink(hot_port)
+    cells = [0] * PORTS
+    busy = 0
+    window = range(first_slot * SLOT_CYCLES, (first_slot + slots) * SLOT_CYCLES)
+    for cycle in range(window.stop):
+        offering = cycle >= start_slot * SLOT_CYCLES
+        offers = [source.offer() for source in sources] if offering else [(0, 0, 0)] * PORTS
+        valid = [offer[0] for offer in offers]
+        first = [offer[1] for offer in offers]
+        data = [offer[2] for offer in offers]
+        ingress_ready, egress_valid, egress_first, egress_data = model.step(1, valid, first, data, ready)
+        for port in range(PORTS):
+            if valid[port] and ingress_ready[port]:
+                sources[port].accepted()
+        if egress_valid[hot_port]:
+            sink.take(egress_first[hot_port], egress_data[hot_port])
+            if cycle in window:
+                busy += 1
+                if egress_first[hot_port]:
+                    cells[cell_label([egress_data[hot_port]])[0]] += 1
+    return cells, busy
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a port trace of the reference model.")
     parser.add_argument("--planes", type=int, default=4)
+    parser.add_argument("--revision", choices=REVISIONS, default="A")
     parser.add_argument("--slots", type=int, default=16)
     parser.add_argument("--load", type=float, default=0.5)
     parser.add_argument("--ports", default="all", help="comma-separated sending ports, or all")
@@ -168,7 +208,7 @@ def main():
     reset_cycles = {start + offset for start in options.reset_at for offset in range(3)}
     lines = []
     run(options.planes, options.slots, loads, seed=options.seed, ready_probability=options.ready,
-        reset_cycles=reset_cycles, trace=lines)
+        reset_cycles=reset_cycles, trace=lines, revision=options.revision)
     sys.stdout.write("\n".join(lines) + "\n")
 
 

@@ -8,6 +8,7 @@ module swf_slice_tb;
 
   // RUN OPTIONS
   string test_name = "workload";
+  string revision = "A";
   int seed = 1;
   bit trace = 0;
   real period_ns = 1.0;
@@ -140,6 +141,16 @@ module swf_slice_tb;
   logic [15:0] previous_ready = '0;
   logic [15:0] previous_first = '0;
   logic [1023:0] previous_data = '0;
+
+  // HOT SPOT SHARES
+  // Cells taken at the hot egress port by ingress port, from the ports and
+  // from the model, and the cycles in which that port presented a beat.
+  longint reset_exit_cycle = 0;
+  int share_port = -1;
+  bit share_measuring = 0;
+  int share_cells [PORTS];
+  int share_model_cells [PORTS];
+  int share_busy_cycles = 0;
 
   // LONE CELL TIMING
   bit lone_check = 0;
@@ -422,6 +433,7 @@ module swf_slice_tb;
 
     if (first_out_of_reset) begin
       reset_exits++;
+      reset_exit_cycle = cycle;
       $display("cycle %0d is the first cycle out of core reset", cycle);
     end
   endfunction
@@ -542,6 +554,10 @@ module swf_slice_tb;
       end
     end
 
+    if (share_measuring) begin
+      count_share(taken);
+    end
+
     previous_in_reset = !model.known() || model.in_reset;
     previous_valid = egress_valid;
     previous_ready = egress_ready;
@@ -559,6 +575,19 @@ module swf_slice_tb;
     generate_next(accepted, restart_window);
     cycle++;
   endtask
+
+  function automatic void count_share(logic [15:0] taken);
+    int port = share_port;
+    if (egress_valid[port]) begin
+      share_busy_cycles++;
+    end
+    if (taken[port] && egress_first[port]) begin
+      share_cells[header_source(egress_data[64 * port +: 64])]++;
+    end
+    if (model.egress_valid[port] && model.egress_first[port] && egress_ready[port]) begin
+      share_model_cells[header_source(model.egress_data[64 * port +: 64])]++;
+    end
+  endfunction
 
   // REGISTER RING
   function automatic bit status_window(int port, int register, longint first, longint last, int value);
@@ -1294,6 +1323,53 @@ module swf_slice_tb;
     end
   endtask
 
+  // Every ingress port offers one cell a slot to egress port 5 from t = 0 of
+  // slot 2 after the core reset, and port 5 drains at its full rate. Shares
+  // are counted over slots 64 to 563, long after the starved ports' queues
+  // have filled. The model's hot spot script offers the same traffic.
+  task automatic test_hotspot_share();
+    int start_slot = 2;
+    int first_slot = 64;
+    int slots = 500;
+    real window_ns = slots * SLOT * period_ns;
+    int total = 0;
+    share_port = 5;
+    for (int port = 0; port < PORTS; port++) begin
+      share_cells[port] = 0;
+      share_model_cells[port] = 0;
+    end
+    while (cycle < reset_exit_cycle + start_slot * SLOT - 1) begin
+      cycles(1);
+    end
+    traffic(100, 100, share_port);
+    while (cycle < reset_exit_cycle + first_slot * SLOT) begin
+      cycles(1);
+    end
+    share_measuring = 1;
+    cycles(slots * SLOT);
+    share_measuring = 0;
+
+    $write("hot spot share: cells per ingress port at egress %0d:", share_port);
+    for (int port = 0; port < PORTS; port++) begin
+      $write(" %0d", share_cells[port]);
+      total += share_cells[port];
+    end
+    $display(" in %0d slots", slots);
+    for (int port = 0; port < PORTS; port++) begin
+      $display("FIGURE hotspot_share_port_%0d_gbps %0.2f", port, share_cells[port] * 480.0 / window_ns);
+      if (share_cells[port] != share_model_cells[port]) begin
+        fail($sformatf("hot spot share: ingress %0d has %0d cells at egress %0d, model %0d", port,
+                       share_cells[port], share_port, share_model_cells[port]));
+      end
+    end
+    $display("FIGURE hotspot_share_total_gbps %0.2f", total * 480.0 / window_ns);
+    if (share_busy_cycles != slots * SLOT) begin
+      fail($sformatf("hot spot share: egress %0d presented beats in %0d of %0d cycles", share_port,
+                     share_busy_cycles, slots * SLOT));
+    end
+    drain(6000);
+  endtask
+
   task automatic test_framing();
     // Lone cells at every slot cycle
     traffic(0, 100);
@@ -1648,6 +1724,7 @@ module swf_slice_tb;
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("revision=%s", revision));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -1657,7 +1734,7 @@ module swf_slice_tb;
       random_state = 1;
     end
 
-    model = new(credit_set_by_reset);
+    model = new(credit_set_by_reset, revision == "B");
     board = new();
     for (int port = 0; port < PORTS; port++) begin
       load_percent[port] = 0;
@@ -1702,6 +1779,10 @@ module swf_slice_tb;
 
     started = 1;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    $display("revision %s", revision);
+    if (revision != "A" && revision != "B") begin
+      fail($sformatf("unknown revision %s", revision));
+    end
     fork
       watchdog();
     join_none
@@ -1717,6 +1798,7 @@ module swf_slice_tb;
       "ring_reset": test_ring_reset();
       "full": test_full();
       "hotspot": test_hotspot();
+      "hotspot_share": test_hotspot_share();
       "framing": test_framing();
       "disable": test_disable();
       "registers": test_registers();

@@ -72,6 +72,7 @@ package swf_tb_pkg;
   // advance() applies the edge that ends it.
   class swf_model;
     bit credit_at_reset;
+    bit revision_b;
 
     bit [3:0] reset_history;
     int known_edges;
@@ -103,6 +104,7 @@ package swf_tb_pkg;
     bit output_active [PORTS];
     int output_source [PORTS];
     int delivered [PORTS];
+    bit lower_first [PLANES];
 
     // EGRESS
     arrival_t arrivals [PORTS][$];
@@ -129,8 +131,9 @@ package swf_tb_pkg;
     int gate_refusals [PORTS][PLANES + 1];
     int late_room_refusals [PORTS];
 
-    function new(bit credit_set_by_reset);
+    function new(bit credit_set_by_reset, bit swap_priority = 0);
       credit_at_reset = credit_set_by_reset;
+      revision_b = swap_priority;
       reset_history = '0;
       known_edges = 0;
       cycle = 0;
@@ -147,6 +150,9 @@ package swf_tb_pkg;
 
     function void clear_core();
       slot_cycle = 0;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        lower_first[plane] = 0;
+      end
       for (int port = 0; port < PORTS; port++) begin
         in_progress[port] = 0;
         beats[port] = 0;
@@ -250,9 +256,10 @@ package swf_tb_pkg;
     // PLANE ROUTING
     // Stages 0 to 3 resolve destination bits 0, 1, 3 and 2; the stage that
     // resolves bit b pairs links a and a + 2^b. The upper input of an element
-    // wins a conflict and the loser leaves on the other output with its
+    // wins a conflict, or in revision B the lower one while the plane's
+    // priority is swapped, and the loser leaves on the other output with its
     // activity cleared.
-    function void route_plane();
+    function void route_plane(int plane);
       bit active [PORTS];
       int source [PORTS];
       for (int link = 0; link < PORTS; link++) begin
@@ -276,7 +283,12 @@ package swf_tb_pkg;
           upper_wants_lower = attempt_dest[source[upper]][bit_index];
           lower_wants_lower = attempt_dest[source[lower]][bit_index];
           exchange = 0;
-          if (active[upper]) begin
+          if (lower_first[plane] && active[lower]) begin
+            exchange = !lower_wants_lower;
+            if (active[upper] && upper_wants_lower == lower_wants_lower) begin
+              active[upper] = 0;
+            end
+          end else if (active[upper]) begin
             exchange = upper_wants_lower;
             if (active[lower] && lower_wants_lower == upper_wants_lower) begin
               active[lower] = 0;
@@ -297,6 +309,11 @@ package swf_tb_pkg;
       for (int link = 0; link < PORTS; link++) begin
         output_active[link] = active[link];
         output_source[link] = source[link];
+      end
+
+      // The priority toggles at the end of every setup cycle of the plane.
+      if (revision_b) begin
+        lower_first[plane] = !lower_first[plane];
       end
     endfunction
 
@@ -458,7 +475,7 @@ package swf_tb_pkg;
           end
         end
         if (t < 2 * PLANES && t % 2 == 0) begin
-          route_plane();
+          route_plane(t / 2);
         end
         if (t < 2 * PLANES && t % 2 == 1) begin
           return_results(t / 2);

@@ -5,7 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model.swf_model import PORTS, RESET_DELAY, Slice  # noqa: E402
+from model.swf_model import PORTS, RESET_DELAY, REVISIONS, Slice  # noqa: E402
 
 MASK_FIELD = re.compile(r"^[0-9a-fxzXZ]{4}$")
 DATA_FIELD = re.compile(r"^[0-9a-fxzXZ]{16}$")
@@ -74,12 +74,19 @@ class Block:
 
 
 def read_blocks(stream, skip_other):
+    """Yield each cycle's block, and the revision of a 'revision X' line as a string."""
     block = None
     for line_number, line in enumerate(stream, 1):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "T":
+        if fields[0] == "revision":
+            if len(fields) != 2 or fields[1] not in REVISIONS:
+                raise TraceError(f"line {line_number}: bad revision line '{line.rstrip()[:60]}'")
+            if block is not None:
+                raise TraceError(f"line {line_number}: a revision line after the first cycle")
+            yield fields[1]
+        elif fields[0] == "T":
             if block is not None:
                 block.check()
                 yield block
@@ -101,8 +108,8 @@ def known_inputs(block):
     return None not in values
 
 
-def compare(stream, planes, report_limit, skip_other=False):
-    model = Slice(planes)
+def compare(stream, planes, report_limit, skip_other=False, revision="A"):
+    model = Slice(planes, revision)
     passed = 0
     failed = 0
     reported = 0
@@ -117,6 +124,11 @@ def compare(stream, planes, report_limit, skip_other=False):
 
     try:
         for block in read_blocks(stream, skip_other):
+            # The bench names its revision before the first cycle, and it
+            # takes the place of the option.
+            if isinstance(block, str):
+                model = Slice(planes, block)
+                continue
             if previous_cycle is not None and block.cycle != previous_cycle + 1:
                 raise TraceError(f"line {block.line_number}: cycle {block.cycle} follows {previous_cycle}")
             previous_cycle = block.cycle
@@ -173,14 +185,16 @@ def main():
     parser = argparse.ArgumentParser(description="Replay a testbench port trace on the reference model.")
     parser.add_argument("trace", nargs="?", help="trace file (standard input if omitted)")
     parser.add_argument("--planes", type=int, default=4)
+    parser.add_argument("--revision", choices=REVISIONS, default="A",
+                        help="revision of the element rule, for a trace without a revision line")
     parser.add_argument("--report", type=int, default=20, help="mismatch lines to print")
     parser.add_argument("--skip-other", action="store_true",
                         help="skip lines that start with neither T, I nor E (a testbench log)")
     options = parser.parse_args()
     if options.trace:
         with open(options.trace) as stream:
-            return compare(stream, options.planes, options.report, options.skip_other)
-    return compare(sys.stdin, options.planes, options.report, options.skip_other)
+            return compare(stream, options.planes, options.report, options.skip_other, options.revision)
+    return compare(sys.stdin, options.planes, options.report, options.skip_other, options.revision)
 
 
 if __name__ == "__main__":

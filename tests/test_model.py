@@ -8,15 +8,15 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.swf_model import PORTS, RESET_DELAY, SLOT_CYCLES, Plane, Slice, element_setting  # noqa: E402
-from model.traffic import make_cell, run  # noqa: E402
+from model.traffic import hot_spot_shares, make_cell, run  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 IDLE = [0] * PORTS
 READY = [1] * PORTS
 
 
-def reset_slice(planes=4):
-    model = Slice(planes)
+def reset_slice(planes=4, revision="A"):
+    model = Slice(planes, revision)
     for _ in range(RESET_DELAY + 1):
         model.step(0, IDLE, IDLE, IDLE, READY)
     for _ in range(RESET_DELAY):
@@ -65,19 +65,36 @@ class Bench:
 # ELEMENT AND PLANE
 
 @pytest.mark.parametrize("upper_active, upper_bit, lower_active, lower_bit, last, expected", [
-    (1, 0, 0, 0, True, (False, False)),
-    (1, 1, 0, 1, False, (True, False)),
-    (1, 0, 1, 1, True, (False, False)),
-    (1, 1, 1, 0, False, (True, False)),
-    (1, 0, 1, 0, True, (False, True)),
-    (1, 1, 1, 1, False, (True, True)),
-    (0, 0, 1, 1, True, (False, False)),
-    (0, 1, 1, 0, False, (True, False)),
-    (0, 0, 0, 0, True, (True, False)),
-    (0, 1, 0, 1, False, (False, False)),
+    (1, 0, 0, 0, True, (False, False, False)),
+    (1, 1, 0, 1, False, (True, False, False)),
+    (1, 0, 1, 1, True, (False, False, False)),
+    (1, 1, 1, 0, False, (True, False, False)),
+    (1, 0, 1, 0, True, (False, False, True)),
+    (1, 1, 1, 1, False, (True, False, True)),
+    (0, 0, 1, 1, True, (False, False, False)),
+    (0, 1, 1, 0, False, (True, False, False)),
+    (0, 0, 0, 0, True, (True, False, False)),
+    (0, 1, 0, 1, False, (False, False, False)),
 ])
 def test_element_rule(upper_active, upper_bit, lower_active, lower_bit, last, expected):
     assert element_setting(upper_active, upper_bit, lower_active, lower_bit, last) == expected
+
+
+# With the priority swapped the lower input decides, and the upper one loses a conflict.
+@pytest.mark.parametrize("upper_active, upper_bit, lower_active, lower_bit, last, expected", [
+    (1, 0, 0, 0, True, (False, False, False)),
+    (1, 1, 0, 1, False, (True, False, False)),
+    (1, 0, 1, 1, True, (False, False, False)),
+    (1, 1, 1, 0, False, (True, False, False)),
+    (1, 0, 1, 0, False, (True, True, False)),
+    (1, 1, 1, 1, True, (False, True, False)),
+    (0, 0, 1, 1, True, (False, False, False)),
+    (0, 1, 1, 0, False, (True, False, False)),
+    (0, 0, 0, 0, True, (True, False, False)),
+    (0, 1, 0, 1, False, (False, False, False)),
+])
+def test_element_rule_lower_first(upper_active, upper_bit, lower_active, lower_bit, last, expected):
+    assert element_setting(upper_active, upper_bit, lower_active, lower_bit, last, True) == expected
 
 
 def test_every_route_reaches_its_destination():
@@ -98,6 +115,30 @@ def test_upper_input_wins():
     assert plane.output_active[plane.route_target[14]] == 1
     assert plane.output_active[plane.route_target[15]] == 0
     assert sum(plane.output_active) == 1
+
+
+def test_revision_b_alternates_the_winner():
+    plane = Plane("B")
+    active = [0] * PORTS
+    active[14] = active[15] = 1
+    winners = []
+    for attempt in range(4):
+        plane.attempt(active if attempt != 2 else [0] * PORTS, [3] * PORTS)
+        winners.append([port for port in (14, 15) if plane.output_active[plane.route_target[port]]])
+    assert winners == [[14], [15], [], [15]]
+    plane.reset()
+    plane.attempt(active, [3] * PORTS)
+    assert plane.output_active[plane.route_target[14]] == 1
+
+
+def test_revision_a_keeps_the_upper_input():
+    plane = Plane("A")
+    active = [0] * PORTS
+    active[14] = active[15] = 1
+    for attempt in range(3):
+        plane.attempt(active, [3] * PORTS)
+        assert plane.output_active[plane.route_target[14]] == 1
+        assert plane.output_active[plane.route_target[15]] == 0
 
 
 def test_inactive_elements_keep_their_setting():
@@ -279,6 +320,21 @@ def test_enabled_egress_restarts_at_a_cell():
     assert restarted == [beat for cell in cells[-len(restarted) // 8:] for beat in cell]
 
 
+# HOT SPOT
+
+def test_hot_spot_shares():
+    slots = 100
+    drained = slots * SLOT_CYCLES // 8
+    cells_a, busy_a = hot_spot_shares("A", slots=slots)
+    cells_b, busy_b = hot_spot_shares("B", slots=slots)
+    assert busy_a == busy_b == slots * SLOT_CYCLES
+    assert sum(cells_a) == sum(cells_b) == drained
+    assert cells_a[0] == cells_a[1] == slots
+    assert cells_a[3:] == [0] * (PORTS - 3)
+    assert cells_b[0] == cells_b[15] == slots
+    assert cells_b[1:14] == [0] * 13
+
+
 def test_uniform_traffic_end_to_end():
     completions, sources, sinks, model = run(4, 150, [0.9] * PORTS, ready_probability=0.8,
                                              reset_cycles={900, 901})
@@ -291,9 +347,11 @@ def test_uniform_traffic_end_to_end():
 # python3 -m model.traffic --slots 24 --load 0.7 --ports 0,5,10,15 --ready 0.7 --reset-at 250 --seed 3
 # and the corrupt copy differs from it in the last digit of port 0's egress beat in cycle 109.
 
-def replay(name):
-    return subprocess.run([sys.executable, os.path.join(ROOT, "tests", "compare_model.py"),
-                           os.path.join(CASES, name)], capture_output=True, text=True)
+def replay(name, *options, stdin=None):
+    command = [sys.executable, os.path.join(ROOT, "tests", "compare_model.py"), *options]
+    if name:
+        command.append(os.path.join(CASES, name))
+    return subprocess.run(command, input=stdin, capture_output=True, text=True)
 
 
 def test_replay_passes_on_model_trace():
@@ -307,3 +365,16 @@ def test_replay_fails_on_corrupt_trace():
     assert result.returncode != 0
     assert "cycle 109 port 0: egress_data" in result.stdout
     assert result.stdout.strip().splitlines()[-1] == "436 passed, 1 failed"
+
+
+def test_replay_fails_on_other_revision():
+    result = replay("trace_four_ports.txt", "--revision", "B")
+    assert result.returncode != 0
+    assert result.stdout.strip().splitlines()[-1].endswith(" failed")
+
+
+def test_replay_takes_the_revision_line():
+    with open(os.path.join(CASES, "trace_four_ports.txt")) as stream:
+        trace = stream.read()
+    assert replay(None, "--revision", "B", stdin="revision A\n" + trace).returncode == 0
+    assert replay(None, stdin="revision B\n" + trace).returncode != 0
