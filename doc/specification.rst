@@ -503,6 +503,59 @@ group's chain is the longest segment (about 3,190 flops), so chains 0 to 15
 take only their last register at the top, and chains 16 to 19 take the rest
 (about 1,390 flops each with the planes' segment).
 
+Size
+====
+
+The requirements estimate the slice at about 119,000 placed cells, for three
+planes. At four planes the levels place 201,266 cells, as sign-off counts
+them (without taps, fill and SRAMs), against 133,905 in the synthesized
+netlists. Logic and registers are those of the function, and the rest is
+what the layout adds for timing, test and the clock. We plan each level at
+its laid-out count by kind, from the cell counts record:
+
+=============================== ========== ======= ======= ========
+Kind                            Port group Planes  Top     Slice
+=============================== ========== ======= ======= ========
+Logic                           12,904     12,473  9,757   73,846
+Registers (all scan flops)      12,771     389     6,247   57,720
+Scan enable trees               204        7       91      914
+Clock trees and clock gates     965        36      393     4,289
+Hold buffers at SRAM inputs     3,981      0       0       15,924
+Hold buffers at scan inputs     3,089      2       35      12,393
+Other hold buffers              255        4       1,759   2,783
+Setup, slew and load repair     3,497      7,397   1,784   23,169
+Port buffers                    1,109      3,591   2,201   10,228
+Planned placed cells            38,775     23,899  22,267  201,266
+=============================== ========== ======= ======= ========
+
+The slice column counts the port group four times. The kinds are there for
+these reasons:
+
+- Logic and registers implement the function at four planes, and the
+  registers are the ones in the RTL, all of them mux-D scan flops. Setup
+  repair rebuilds some of the logic without adding function (half of the
+  planes' logic is rebuilt), and the net count is 1,661 cells below that of
+  synthesis.
+- The scan multiplexer is inside each scan flop, so scan adds only the
+  buffer trees of ``scan_en`` and ``scan_en_ring``, with at most 32 loads a
+  buffer.
+- Each tree buffer drives a cluster of up to 24 sinks, and the port groups'
+  wide registers sit behind 168 clock gates each.
+- The SRAM's 50 ps hold exceeds a flop's clock-to-output at FF, so the
+  written SRAM inputs (264 a macro) take about two hold buffers each.
+- A scan flop's output reaches the next flop's ``SI`` over a short wire, and
+  these shift paths are repaired for hold at FF with ``scan_en`` free.
+- Most of the other hold buffers are the top's, on the paths from the port
+  groups' ``dispatch_data`` pins into its payload register stage.
+- Setup, slew and load repair buffer the long wires, most of all in the
+  planes, whose band is 490 um wide and bound by its wires.
+- Every switching port of every level has a buffer of its own, and the
+  planes have 3,591 such ports.
+
+The SRAM clock lead in the floorplan notes, which is off, would take the
+hold buffers at the SRAM inputs out of every port group and bring it to
+about 34,600 cells (a slice of about 184,500).
+
 Timing budgets
 ==============
 

@@ -87,6 +87,92 @@ foreach entry $sram_clocks {
 # PORT BUDGETS AFTER THE TREE
 estimate_parasitics -placement
 read_tree_sdc
+
+# SRAM CLOCK LEAD
+# The SRAM inputs are written straight from flops, and their 50 ps hold needs
+# hold buffers at FF while their setup has room. With a lead set, each SRAM
+# gets a clock buffer of its own beside its clock pin, fed from the lowest
+# tree net that brings the pin at least the lead ahead of the registers' mean
+# at FF. This eases hold at the SRAM inputs and costs their setup as much,
+# while the read path gains it. The buffer keeps the SRAM's load off the
+# upper nets, which would otherwise slow every register below them.
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no rising clock arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc driver_output {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+if {[info exists ::cfg(clock.sram_lead)] && $::cfg(clock.sram_lead) > 0} {
+  if {"FF" ni $corners} {
+    error "cts: the SRAM clock lead is set at FF, which this session does not time"
+  }
+  set registers [mean_clock_arrival $::cfg(scan.clock) FF]
+  set buffer_master [[ord::get_db] findMaster [lindex $::cfg(clock.buffers) 0]]
+  set index 0
+  foreach entry $sram_clocks {
+    set iterm [lindex $entry 0]
+    set sram [$iterm getInst]
+    set pin [sta::find_pin [$sram getName]/[[$iterm getMTerm] getName]]
+
+    # Taps: the leaf and every tree net above it
+    set taps {}
+    set net [$iterm getNet]
+    while {[set driver [driver_output $net]] ne ""} {
+      lappend taps $net
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+
+    # The buffer stands just outside the pin edge, and legalization moves it
+    # to a free site.
+    lassign [$iterm getAvgXY] found x y
+    set box [$sram getBBox]
+    set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+    $buffer setLocation [expr {$x + $side * 2 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_sram_$index]
+    $output setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+
+    set best ""
+    foreach tap $taps {
+      [$buffer findITerm A] connect $tap
+      estimate_parasitics -placement
+      set lead [expr {$registers - [clock_arrival $pin FF]}]
+      if {$best eq "" || $best_lead < $::cfg(clock.sram_lead) && $lead > $best_lead} {
+        set best $tap
+        set best_lead $lead
+      }
+      [$buffer findITerm A] disconnect
+      if {$lead >= $::cfg(clock.sram_lead)} {
+        break
+      }
+    }
+    [$buffer findITerm A] connect $best
+    puts [format "cts: %s on %s through %s, %.1f ps ahead of the registers at FF" [$sram getName] \
+      [$best getName] [$buffer getName] $best_lead]
+    incr index
+  }
+  global_connect
+  estimate_parasitics -placement
+}
 report_stage_timing cts_built
 
 # REPAIR
