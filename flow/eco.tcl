@@ -81,12 +81,13 @@ proc balance_window {} {
 
 # ECO ROUND
 # Ends that still miss on the extracted wires are repaired in place, and so
-# are setup ends within a few picoseconds, since a session with one corner
-# takes another register for the mean clock arrival. Hold keeps a smaller
+# are ends within a few picoseconds of either limit, since a session with one
+# corner takes another register for the mean clock arrival and sign-off's
+# hold reads a few picoseconds below the router's. Hold keeps a smaller
 # margin here, since every buffer now costs wires that are routed again. Cells
 # that repair leaves alone are locked while the new and resized ones are
 # legalized, and the nets of every changed cell are routed again.
-if {[sta::worst_slack -max] < $::cfg(repair.eco_setup_margin) || [sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -max] < $::cfg(repair.eco_setup_margin) || [sta::worst_slack -min] < $::cfg(repair.eco_hold_margin)} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
