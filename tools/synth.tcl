@@ -42,6 +42,14 @@ set box_options {}
 foreach box $blackboxes {
     lappend box_options -blackbox $box
 }
+
+# ELEMENT BORDERS
+# Each banyan element stays a module of its own, so that a functional ECO of
+# its conflict rule finds the element's inputs and decision as nets of their
+# own in the routed planes.
+if {$top eq "swf_planes"} {
+    set_keep_hierarchy swf_banyan_element
+}
 read_rtl -top $top {*}$box_options {*}$sources
 read_sdc -read_dir /opt/signoff $constraints
 
