@@ -185,6 +185,70 @@ keep the band at 90 um, which leaves 4 tracks of overflow in one spot, and the
 the overflow markers, and a map of the overflowing gcells, are in
 ``build/planes_study/``.
 
+Lower bound of the band height
+------------------------------
+
+The last stage of each plane resolves destination bit 2, so each of its
+eight elements joins one west link (ports 0 to 3 and 8 to 11) with one east
+link. We count from the RTL (``swf_plane`` and ``swf_banyan_element``) the
+wires that must cross the vertical midline however the element is placed.
+For each link and direction:
+
+- 33 payload bits (32 data and the valid bit), because either output word can
+  take either input word.
+- 1 forward activity bit, since each output's activity depends on both
+  inputs. The destinations need not cross, because the last stage's outputs
+  never read them.
+- 1 result bit, since each input's result is one of the two outputs'
+  results.
+
+That is 35 wires a link. With 16 links in each of 4 planes, the lower bound is
+2,240 wires. The nets that reach both halves of every plane (clock, reset,
+setup and transfer strobes, scan enable and the egress room flags) add to
+this. In the placed layouts of the planes band regions record, 2,401 to 2,463
+nets have pins on both sides of the midline.
+
+The midline wires run on M2, M4 and M6, the horizontal layers. The pitches
+come from the platform's track file and technology LEF:
+
+======= ========= ================= ================ ===============
+Layer   Pitch     Tracks per um     Less supplies    Router's share
+======= ========= ================= ================ ===============
+M2      7 a row   25.9              22.2             15.8
+M4      0.048     20.8              20.4             15.2
+M6      0.064     15.6              14.4             9.7
+Sum                                 57.0             40.7
+======= ========= ================= ================ ===============
+
+- M2 has seven tracks in each 0.27 um row, and the rail of the M2 follow-pin
+  grid takes one of them.
+- The M6 straps stand in VDD and VSS pairs (0.288 um wide, 0.096 um apart)
+  every 10.8 um. With the 0.072 um spacing of wide M6 metal, each pair takes
+  13 to 14 of the 169 tracks in its 10.8 um. The M5 straps run vertically, but
+  the via stacks from the M2 rails up to them take some M4 tracks in their
+  columns.
+- The router's share applies the layer adjustment of the settings (0.25 on
+  M2 to M6). On M2 the router takes another 4% of the tracks for the cells'
+  pins and obstructions, and on M6 another 7.5%, where the straps are the only
+  shapes. The last two columns are the router's own resource report for the
+  66.96 um band without regions (planes band regions record), divided by the
+  band's height.
+
+At 40.7 tracks per um, 2,240 wires need a band at least 55 um high, which is
+27,000 um2 and 10.3% utilization for the planes' 2,648 um2 of cells (third
+layout record). A gcell column under an M5 strap pair offers 22 tracks per
+0.57 um instead of 24, so the bound there is 58 um, and 62 um for the 2,400
+nets of a placed layout. Even with every track filled, which no router
+reaches, the band would be 39 um high. The smallest band taken through
+detailed routing so far, 77.76 um with the regions of the planes band regions
+record, is 1.4 times the bound of 55 um.
+
+The 54% target needs a band of about 12.4 um (6,100 um2). It offers 504
+tracks of the router's share, or 707 tracks in all, against at least 2,240
+wires, so the target is out by a factor of 4.4 in height. This follows from
+the bisection of 16 ports and the wire count of a link, and no placement, pin
+order or layer choice inside the band can change it.
+
 Top
 ===
 
@@ -312,8 +376,21 @@ built and then joined to the leaf net whose driver stands nearest each SRAM,
 12 to 19 um away, among the leaves that the SRAM's own clock net grew into
 through the tree's buffers. Leaves behind a clock gate are never taken, since
 an SRAM there would be clocked only while the gate is open. The tree builder
-would otherwise give the SRAMs a macro tree of their own, clocked well before
-the registers around them, and hold repair at their inputs would grow.
+would otherwise give the SRAMs a macro tree of their own, with an arrival
+that it does not set against the registers'.
+
+Note that an SRAM clocked before the registers that write it captures
+earlier, which eases hold at its inputs and costs setup there, while the
+read path, which starts at the SRAM's clock, gains what the write path
+loses. On the register leaf the SRAMs are clocked 10 to 22 ps after the
+registers' mean arrival, so almost every SRAM input needs hold buffers at
+FF against the SRAM's 50 ps hold (3,981 buffers on 2,074 of a port group's
+2,112 SRAM inputs, in the cell counts record). With ``clock.sram_lead``
+set, each SRAM instead gets a BUFx12 of its own beside its clock pin, fed
+from the lowest tree net that brings the pin at least that lead ahead of the
+registers' mean at FF. The buffer keeps the SRAM's load off the upper nets,
+which would otherwise slow every register below them. The setting is 0, and
+the cell counts record gives the trial at 50 ps.
 
 After the tree, the flow reads the SDC again with the tree marked as built,
 so that the port budgets count from the registers' mean clock arrival, and

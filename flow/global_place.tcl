@@ -2,6 +2,11 @@ source $::env(FLOW_DIR)/load.tcl
 read_db [layout_output scan.odb]
 read_timing_setup
 
+# BAND REGIONS
+if {[info exists ::cfg(regions.last_stage)] && ($::cfg(regions.last_stage) || $::cfg(regions.planes) || $::cfg(regions.strap_keepout) > 0)} {
+  source $::env(FLOW_DIR)/planes_regions.tcl
+}
+
 # FIRST PLACEMENT
 set options [list -density $::cfg(placement.density) -timing_driven]
 if {$::cfg(placement.routability)} {
