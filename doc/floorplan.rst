@@ -142,13 +142,14 @@ Midline
 -------
 
 With ports 0 to 7 along the north edge and 8 to 15 along the south edge, port
-``n`` stands in column ``n mod 8``. Stage 2 of each plane pairs ports four
-columns apart, so every one of its elements spans the vertical midline, and
-stage 3 pairs the north and south port of one column and ends the forward
-path in the arrival registers. The forward path of an attempt runs from any
-port to the registers of stages 2 and 3 and the result runs back, at most
-about 245 um each way. With stage 3's elements on the side of their own
-column, only the 16 links of stage 2 in each plane need to cross the midline.
+``n`` stands in column ``n mod 8``. Stage 2 of each plane resolves bit 3 and
+pairs the north and south port of one column, and stage 3 resolves bit 2 and
+pairs ports four columns apart, so every one of its elements spans the
+vertical midline and ends the forward path in the arrival registers. The
+forward path of an attempt runs from any port to the registers of stages 2
+and 3 and the result runs back, at most about 245 um each way. With stage 2's
+elements on the side of their own column, only the 16 links of stage 3 in
+each plane need to cross the midline.
 
 Timing-driven placement puts the registers of both stages (192 in all) within
 about 45 um of the midline, with their logic around them. We also tried to
