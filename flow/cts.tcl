@@ -92,7 +92,7 @@ read_tree_sdc
 # The SRAM inputs are written straight from flops, and their 50 ps hold needs
 # hold buffers at FF while their setup has room. With a lead set, each SRAM
 # gets a clock buffer of its own beside its clock pin, fed from the lowest
-# tree net that brings the pin at least the lead ahead of the registers' mean
+# tree net that brings the pin at least the clock lead ahead of the registers' mean
 # at FF. This eases hold at the SRAM inputs and costs their setup as much,
 # while the read path gains it. The buffer keeps the SRAM's load off the
 # upper nets, which would otherwise slow every register below them.

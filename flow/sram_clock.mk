@@ -7,7 +7,7 @@ SRAM_CLOCK_TRIALS ?= lead0 lead50 lead50_narrow
 SRAM_CLOCK_SET_lead0 := --set clock.sram_lead=0
 SRAM_CLOCK_SET_lead50 := --set clock.sram_lead=50
 
-# The outline that keeps 56% with the lead's cells and taps (19,511 um2 with
+# The outline that keeps 56% with the clock lead's cells and taps (19,511 um2 with
 # the SRAMs), on a core of 4,368 sites by 147.69 um.
 SRAM_CLOCK_SET_lead50_narrow := --set clock.sram_lead=50 --set floorplan.width=238.056
 

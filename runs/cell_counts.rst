@@ -105,9 +105,9 @@ lead ahead of the registers' mean at FF. Two earlier forms failed:
 
      Error: cts.tcl, 173 cts: insertion delay 285.7 ps at SS, stated 257.0 ps within 20.0 ps
 
-- With the buffer fed from the tap nearest the lead, one SRAM of the narrow
+- With the buffer fed from the tap nearest the clock lead, one SRAM of the narrow
   outline below came out 29 ps ahead and 191 hold buffers came back at its
-  inputs. The tap is now the first one that reaches the lead.
+  inputs. The tap is now the first one that reaches the clock lead.
 
 Each trial was built from the same netlist in ``build/sram_clock/TRIAL``
 (``make LAYOUT_THREADS=3 sram-clock-lead0 sram-clock-lead50``). Timing is the
@@ -154,7 +154,7 @@ port 3's dispatcher both times (2.8 and 2.1 ps).
 Outline at 56%
 --------------
 
-With the lead the port group's cells, taps and SRAMs take 19,499 um2, which
+With the clock lead the port group's cells, taps and SRAMs take 19,499 um2, which
 at 56% needs 34,820 um2 of core. The core height stays at 147.69 um for the
 SRAM columns, so the core narrows to 4,366 sites (235.76 um), a die 237.96 um
 wide. Cells rise in a denser core, so we tried 4,368 sites, a die of
@@ -190,7 +190,7 @@ buffers on the scan shift paths, and the post-route round ran on it, which
 is where its shift-mode hold rose to 11.3 ps. The floorplan check
 (``tests/check_floorplan.py``) passes on its placed DEF with the width and
 lead set in a copy of the settings. The port group is then 35,940 cells, and
-the slice about 189,900 (184,450 with the lead at the present outline).
+the slice about 189,900 (184,450 with the clock lead at the present outline).
 
 Taking the change means these settings:
 
