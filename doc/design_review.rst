@@ -85,3 +85,53 @@ B4   The SRAM's 55 ps derated hold fails every  minor    Hold buffers counted an
      SRAM input driven from a flop at FF.                SRAM pin edge.                             at FF)
 B5   The port group outline gave 58%, not 56%.  minor    Outline set from the first synthesis.      Floorplan check script
 ==== ========================================== ======== ========================================== ===================================
+
+Revision B
+==========
+
+The priority swap of revision B changes the architecture, so its plan was
+reviewed the same way against the requirements alone. Each row gives the
+case worked through, its severity, the fix or the reason for none, and the
+run that covers it.
+
+==== ========================================== ======== ========================================== ===================================
+ID   Failing case                               Severity Fix                                        Covered by
+==== ========================================== ======== ========================================== ===================================
+R1   Every ingress port offers to one egress    serious  None within the change that the            Bench run ``hotspot_share`` in both
+     port at overload. Each plane is then a              requirements allow, which is one register  revisions, against the reference
+     fixed tournament, and swapping every                a plane. A 4-bit slot count shared by the  model (runs, hot spot at overload):
+     element reverses its order, so revision B           planes, with stage s swapped by bit s,     revision A gives ports 0, 1 and 2
+     has two winning orders. Ports 0 and 15              served every port in the review's slot     26.67, 26.67 and 6.67 Gb/s and
+     take planes 0 and 1 in turn, and the ports          model. It needs the customer's approval    revision B gives ports 0, 14 and
+     in the middle of either order starve as             and is not built. The specification says   15 26.67, 6.67 and 26.67 Gb/s; the
+     in revision A.                                      that revision B does not serve every port  other 13 ports get nothing in
+                                                         under a single hot spot.                   either revision
+R2   If the planes left reset a cycle after the moderate The RTL resets the planes' local register  Bench runs ``core_reset`` and
+     slot sequencer, plane 0's first strobe              and the sequencer from the same register   ``hotspot_share`` in revision B,
+     would fall in reset, its register would             stage, so both leave reset in t = 0 of     compared cycle for cycle at every
+     miss one toggle, and plane 0 would run in           slot 0 and plane 0's first strobe toggles  port with a model whose four
+     the opposite phase from the others.                 it. The specification now states the       registers toggle once a slot from
+                                                         phase by slot: the lower input has         slot 0
+                                                         priority in odd slots in every plane.
+R3   The ECO's cell count was not shown, and    moderate The ECO stage counts added, removed and    ECO stage counts; revision B
+     one 2:1 select an element with buffers for          moved cells against the revision-A         sign-off goal ``eco_cells`` at
+     a 32-load net comes near 300 cells.                 database and fails above 300; the          most 300
+                                                         revision-B configurations hold it as a
+                                                         goal.
+R4   The new register drives 32 elements across minor    Place it at its plane's elements and       Flat timing of revision B, paths
+     the band; its path to the last-stage                buffer its net; quote the loop's slack as  from the priority registers listed
+     registers may become the worst forward              the worse of the dispatcher's path and     beside the dispatcher's
+     path.                                               the register's path. No multicycle path.
+R5   Four more gates on the forward half at SS  none     None needed: about 44 ps a gate, 175 ps    Flat timing of the loop in both
+     with 4 fF loads.                                    for four, within the 200 ps kept.          revisions
+R6   Hold on the forward half at FF.            none     None needed: the change only lengthens     Flat timing at FF in both revisions
+                                                         paths, and new paths start at a register.
+R7   First slot and unknowns after a reset.     none     None needed: the register resets to 0      Four-state run of revision B
+                                                         with the plane, two edges after rst_n.
+R8   Scan shift and capture.                    none     None needed: the register is a scan flop;  Scan shift run through every chain
+                                                         each of its chains grows by one.           of revision B
+R9   Equivalence of the patched netlist.        none     None needed: the four registers toggle in  Equivalence of revision B's netlist
+                                                         different cycles and can't be merged.      with the patched RTL
+R10  The payload must follow the registered     none     None needed: the data state copies the     Bench, both revisions
+     route, not the live decision.                       route state register.
+==== ========================================== ======== ========================================== ===================================
