@@ -175,6 +175,30 @@ endif
 
 .PHONY: flat-timing-revb
 
+# SCAN SHIFT AND FOUR-STATE RUNS
+# Every chain of the revision-B planes, and of the slice through them, shifts
+# a pattern, so each planes chain and each top chain through the planes is one
+# flop longer than in revision A. The four-state run takes the patched RTL
+# and the netlists of the revision-B slice.
+REVB_NETLISTS := $(REVB_FLAT)/netlists/swf_slice.v $(REVB_FLAT)/netlists/swf_port_group.v $(REVB_PLANES)/final.v
+
+scan-shift-revb: $(REVB_NETLISTS)
+	status=0; \
+	$(call scan_shift_run,swf_planes,$(REVB_PLANES)/final.v,$(REVB)/scan_shift/swf_planes) || status=1; \
+	$(call scan_shift_run,swf_slice,$(REVB_NETLISTS),$(REVB)/scan_shift/swf_slice) || status=1; \
+	exit $$status
+
+xcheck-revb: $(REVB_NETLISTS) $(REVB)/designs/swf_slice.json
+	python3 tests/xcheck.py --out $(REVB)/xcheck --simulate "$(SIMULATE_NETLIST)" --design $(REVB)/designs/swf_slice.json \
+	  --netlists layout $(REVB_NETLISTS)
+
+signoff: scan-shift-revb xcheck-revb
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+scan-shift-revb xcheck-revb: signoff-revb-slice
+endif
+
+.PHONY: scan-shift-revb xcheck-revb
+
 # BAD INPUT OF THE PLAN'S CHECKS
 # A route register of the ECO's own netlist dump is hung on the reset port,
 # and the helper must refuse the database, since the model no longer agrees

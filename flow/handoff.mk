@@ -245,3 +245,11 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_flat,$(revision))))
 
 .PHONY: $(addprefix handoff-timing-,$(HANDOFF_REVISIONS))
+
+# Within make signoff the committed pin orders are held to both revisions'
+# final layouts, once those are built.
+signoff: check-pin-orders
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+check-pin-orders-A: signoff-swf_slice
+check-pin-orders-B: signoff-revb-slice
+endif
