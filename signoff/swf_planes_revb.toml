@@ -1,3 +1,4 @@
+name = "swf_planes_revb"
 include = "signoff/swf_planes.limits.toml"
 design = "$revb/designs/swf_planes.json"
 

@@ -1,3 +1,4 @@
+name = "swf_slice_revb"
 include = ["signoff/swf_slice.limits.toml", "signoff/swf_slice_power.toml"]
 design = "$revb/designs/swf_slice.json"
 
