@@ -594,7 +594,9 @@ Backward, in t = 2p+1          250 ps   120 ps      630 ps
   gate to each of the four stages, about 180 ps at SS, so we keep 200 ps of the
   planes' 680 ps free. The planes' input delay on ``dispatch_active`` and
   ``dispatch_dest`` is therefore 320 + 200 = 520 ps, and the four stages, the
-  route state and the last-stage registers have 480 ps.
+  route state and the last-stage registers have 480 ps. Revision B spends the
+  reserve: its planes take the attempt with an input delay of 320 ps, and the
+  four stages with their priority gates have 680 ps.
 - Backward, the planes have 630 ps from the last-stage register through the
   egress-full gate and the four stages to ``dispatch_result``, an output delay
   of 370 ps. With 120 ps of top wire the result reaches the port group 750 ps
