@@ -1,4 +1,5 @@
 import argparse
+import bisect
 import csv
 import math
 import pathlib
@@ -8,6 +9,7 @@ import sys
 import settings as flow_settings
 
 EDGE_LAYER_DIRECTION = {"north": "x", "south": "x", "east": "y", "west": "y"}
+CROSSED_BUSES = ("deliver_valid", "deliver_data")
 
 
 def read_tracks(path):
@@ -94,8 +96,9 @@ def pitch_for(tracks, layer, edge):
     return tracks[layer][EDGE_LAYER_DIRECTION[edge]]
 
 
-def place_groups(config, ports, tracks, width, height, followed=None):
+def place_groups(config, ports, tracks, width, height, followed=None, cross_at="midline"):
     placed = []
+    crossed_pins = []
     port_count = config.get("ports", 1)
     plane_count = config.get("planes", 1)
     pin_settings = config["pins"]
@@ -121,14 +124,52 @@ def place_groups(config, ports, tracks, width, height, followed=None):
             start = on_track(length / 2 - used / 2, offset, pitch)
             placed += [(name, edge, layer, round(start + index * min_tracks * pitch, 4)) for index, name in enumerate(names)]
         elif group["slices"] == "follow":
-            for name, position in followed(group, ports):
+            for name, position, crossed in followed(group, ports):
+                # A crossed link's pin goes to the mirror of its column across
+                # the midline, two tracks off so that it falls between the pins
+                # there, or else waits for a place next to the midline.
+                if crossed and cross_at == "mirror":
+                    side = 1 if position < length / 2 else -1
+                    position = length - position + side * min_tracks * pitch
+                elif crossed:
+                    crossed_pins.append((name, edge, layer, position, offset, pitch))
+                    continue
                 placed.append((name, edge, layer, round(on_track(position, offset, pitch), 4)))
         else:
             sys.exit(f"pins: unknown slices {group['slices']}")
+    if crossed_pins:
+        placed += next_to_midline(crossed_pins, placed, width, min_tracks)
     return placed
 
 
-def follow_port_groups(planes, port_group, slice_config, group_pins):
+def next_to_midline(crossed_pins, placed, width, min_tracks):
+    """Crossed pins take the free places nearest the midline on the other half of
+    their edge, the pin nearest the midline first, so that the top's wires nest."""
+    result = []
+    sides = {}
+    for name, edge, layer, position, offset, pitch in crossed_pins:
+        sides.setdefault((edge, layer, offset, pitch, position < width / 2), []).append((position, name))
+    for (edge, layer, offset, pitch, west), pins in sides.items():
+        used = sorted(position for _, other_edge, other_layer, position in placed + result
+                      if other_edge == edge and other_layer == layer)
+        clearance = min_tracks * pitch - 1e-6
+        step = pitch if west else -pitch
+        track = on_track(width / 2 + step * min_tracks, offset, pitch)
+        for _, name in sorted(pins, reverse=west):
+            while True:
+                index = bisect.bisect_left(used, track - clearance)
+                if index == len(used) or used[index] > track + clearance:
+                    break
+                track += step
+            if not 0 < track < width:
+                sys.exit(f"pins: no free place for {name} on the {edge} edge")
+            result.append((name, edge, layer, round(track, 4)))
+            bisect.insort(used, track)
+            track += step * min_tracks
+    return result
+
+
+def follow_port_groups(planes, port_group, slice_config, group_pins, crossed_links=()):
     group_width = port_group["floorplan"]["width"]
     channel = slice_config["floorplan"]["channel"]
     local_ports = port_group["ports"]
@@ -170,7 +211,8 @@ def follow_port_groups(planes, port_group, slice_config, group_pins):
                     for bit in range(size):
                         local = link_index[f"{bus}[{group_element * size + bit}]"]
                         die = origin + (group_width - local if mirrored else local)
-                        result.append((names[element * size + bit], die))
+                        crossed = per_plane and bus in CROSSED_BUSES and (slice_port, plane) in crossed_links
+                        result.append((names[element * size + bit], die, crossed))
         return result
 
     return followed
@@ -185,6 +227,10 @@ def main():
     parser.add_argument("output_csv")
     parser.add_argument("--set", action="append", default=[], metavar="KEY=VALUE")
     parser.add_argument("--follow", nargs=3, metavar=("GROUP_SETTINGS", "GROUP_PINS_CSV", "SLICE_SETTINGS"))
+    parser.add_argument("--cross", action="append", default=[], metavar="PORT:PLANE",
+                        help="put the delivery pins of this slice port's link on the other half of the edge")
+    parser.add_argument("--cross-at", choices=("midline", "mirror"), default="midline",
+                        help="next to the midline, or at the mirror of the column")
     arguments = parser.parse_args()
 
     config = flow_settings.load(arguments.settings, arguments.set)
@@ -194,14 +240,24 @@ def main():
     height = config["floorplan"]["height"]
 
     followed = None
+    crossed = config["pins"].get("crossed_links", []) + arguments.cross
+    if crossed and not arguments.follow:
+        sys.exit("pins: crossed links need --follow")
     if arguments.follow:
         group_settings = flow_settings.load(arguments.follow[0])
         with open(arguments.follow[1]) as handle:
             group_pins = [(row["pin"], row["edge"], row["layer"], float(row["position"])) for row in csv.DictReader(handle)]
         slice_settings = flow_settings.load(arguments.follow[2])
-        followed = follow_port_groups(config, group_settings, slice_settings, group_pins)
+        crossed_links = set()
+        for item in crossed:
+            for link in item.split(","):
+                port, plane = (int(value) for value in link.split(":"))
+                if not (0 <= port < config["ports"] and 0 <= plane < config["planes"]):
+                    sys.exit(f"pins: no link {link} to cross")
+                crossed_links.add((port, plane))
+        followed = follow_port_groups(config, group_settings, slice_settings, group_pins, crossed_links)
 
-    placed = place_groups(config, ports, tracks, width, height, followed)
+    placed = place_groups(config, ports, tracks, width, height, followed, arguments.cross_at)
 
     # Every port placed exactly once
     names = [name for name, *_ in placed]
