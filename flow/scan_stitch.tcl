@@ -80,7 +80,8 @@ proc chain_ports {index} {
 }
 
 # The partition output that drives a port through buffers, as {inst pin net},
-# or an empty list.
+# or an empty list. Timing-driven placement may already have put hold-sized
+# buffers (HB) on a long scan output, and they are followed like the others.
 proc partition_driver {net} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set driver "NULL"
@@ -96,7 +97,8 @@ proc partition_driver {net} {
     if {[[$inst getMaster] isBlock]} {
       return [list $inst [[$driver getMTerm] getName] $net]
     }
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
       return {}
     }
     set net [[$inst findITerm A] getNet]
