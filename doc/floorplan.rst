@@ -22,13 +22,15 @@ Outline
 ==================== =================== ======================= ==============
 Level                Die (um)            Core (um)               Utilization
 ==================== =================== ======================= ==============
-``swf_port_group``   240.024 x 150.024   237.816 x 147.690       54.0% placed
-``swf_planes``       490.008 x 90.024    487.836 x 87.750        5.5% placed
-``swf_slice``        495.960 x 419.976   495.936 x 419.850       92% with blocks
+``swf_port_group``   238.056 x 150.024   235.872 x 147.690       54.8% placed
+``swf_planes``       486.072 x 72.024    483.894 x 69.660        8.1% placed
+``swf_slice``        492.024 x 401.976   491.994 x 401.760       92% with blocks
 ==================== =================== ======================= ==============
 
-Utilization counts cells, taps and macros over the core. The die is 1.18 to 1
-and every partition edge lies on the 0.048 um grid of M4 and M5.
+Utilization counts cells, taps and macros over the core. The die is 1.22 to 1
+and every partition edge lies on the 0.048 um grid of M4 and M5, so the band's
+height differs from that of the first floorplan (90.024 um) by a whole number
+of M4 tracks.
 
 Port group size
 ---------------
@@ -38,12 +40,14 @@ We sized the port group from its synthesis. Its standard cells and taps take
 repair bring them to 6,500 um2. The eight SRAMs take 12,449 um2. We aim at 54%
 at the end of placement, because the clock tree and the hold buffers at the
 SRAM inputs add about two points, so the port group needs about 35,100 um2 of
-core to end at 56%.
+core to end at 56%. Once the SRAMs were clocked ahead of their writers (port
+group clock trees, below), the hold buffers at their inputs went away, and
+the group was made 1.968 um narrower to stay at 56% (cell counts record).
 
 The height follows from the SRAM columns and the die's aspect. Each column
 is 93.7 um high, and 147.7 um of core leaves 27 um above and below it for the
 ingress, drain, dispatcher and egress registers. The width then gives the
-area. Each of the four ports owns a quarter of it, 60 um, which holds its
+area. Each of the four ports owns a quarter of it, about 60 um, which holds its
 SRAM column (33.25 um), the row keep-out (1.08 um), the hold-buffer room
 (3.46 um) and a logic strip of about 22 um.
 
@@ -75,9 +79,9 @@ the port and the queue from the instance name.
 Port         Column x     Ingress (MY) y   Egress (R180) y
 ============ ============ ================ =================
 0            1.080        28.080           74.952
-1            59.994       28.080           74.952
-2            119.988      28.080           74.952
-3            180.036      28.080           74.952
+1            59.508       28.080           74.952
+2            119.016      28.080           74.952
+3            178.524      28.080           74.952
 ============ ============ ================ =================
 
 Each SRAM is moved up by less than one track so that its M4 pins sit on M4
@@ -122,7 +126,9 @@ East pins sit on M4, every second track from 2 um above the south corner:
 ``status_egress_depth``, each bus from bit 0. In every copy this corner faces
 the crossing of the channels at the middle of the die.
 
-The full list with positions is written to ``build/swf_port_group/pin_order.csv``.
+The placement plan of every pin is written to
+``build/swf_port_group/pin_order.csv``, and the pin orders read back from the
+final layouts of every level are committed in ``doc/pin_orders/``.
 
 Planes band
 ===========
@@ -137,6 +143,11 @@ on the south edge. Because the copies north and south of the band are
 mirrored, a port's pins in copies 1 and 3 run east to west. The clock, reset,
 scan, slot and setup pins sit on the north edge over the channel between
 port groups 0 and 1.
+
+Twelve delivery links are the exception (``pins.crossed_links`` in the
+settings): those of planes 0 to 2 for ports 3, 4, 11 and 12 stand on the other
+half of their edge, next to the midline, so that the top's channels carry
+them across it (band height, below).
 
 Midline
 -------
@@ -180,11 +191,33 @@ Band (um)     Utilization   Placed WNS   Overflow (tracks)   Usage, worst     Bu
 The busiest spot is the router's estimate of its gcell's demand against what
 detailed routing can fill. At 7.6 um the 2,180 midline wires meet about 150
 horizontal tracks on M4 and M6, and placement repair alone fills the rows to
-86%. From 75 um up the overflow is a few gcells beside the midline. We
-keep the band at 90 um, which leaves 4 tracks of overflow in one spot, and the
-54% target stays a listed miss at 5.5%. Each height's placement picture with
-the overflow markers, and a map of the overflowing gcells, are in
-``build/planes_study/``.
+86%. From 75 um up the overflow is a few gcells beside the midline, and the
+third layout kept the band at 90 um.
+
+Two more attempts, different in kind, followed (planes band records):
+
+- Placement regions hold each last-stage element in a stripe across the
+  midline, ordered so that the two stripes fed by one stage-2 element stand
+  side by side, and blockages 0.3 um either side of each M5 strap pair keep
+  cells out of the strap columns, which offer fewer tracks. The crossings then
+  spread over the band's whole height, and a band of 77.76 um routed with 15
+  tracks of global overflow, no violation after detailed routing and setup and
+  hold met.
+- The top's channels carry part of the crossing. The delivery pins of planes
+  0 to 2 of ports 3, 4, 11 and 12 stand on the other half of the band's edge,
+  next to the midline, so the top's wires carry these twelve links (396 wires)
+  across the midline in the channels, and each last-stage element needs only
+  its input from the other half to cross. Each channel then carries about 300
+  nets across the midline, with M4 nearly full, so the channels take no more.
+  A band of 72 um routed clean and met timing in both levels, 60 um kept only
+  5.5 ps of setup and 54 um missed.
+
+The release floorplan takes both: regions and strap keep-outs, twelve crossed
+delivery links, and a band of 72.024 um, which leaves 24 tracks of global
+overflow in the planes and 1 in the top, routes without violation at both
+levels, and meets timing (results below). The band is 20% smaller than in the
+third layout, and the 54% target stays a listed miss at 8.1%, since the lower
+bound below puts the band at no less than 55 um.
 
 Lower bound of the band height
 ------------------------------
@@ -390,8 +423,9 @@ FF against the SRAM's 50 ps hold (3,981 buffers on 2,074 of a port group's
 set, each SRAM instead gets a BUFx12 of its own beside its clock pin, fed
 from the lowest tree net that brings the pin at least that lead ahead of the
 registers' mean at FF. The buffer keeps the SRAM's load off the upper nets,
-which would otherwise slow every register below them. The setting is 0, and
-the cell counts record gives the trial at 50 ps.
+which would otherwise slow every register below them. The release layout
+sets a lead of 50 ps, which takes every hold buffer off the SRAM inputs and
+keeps setup met at them (cell counts record).
 
 After the tree, the flow reads the SDC again with the tree marked as built,
 so that the port budgets count from the registers' mean clock arrival, and
