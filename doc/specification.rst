@@ -507,54 +507,50 @@ Size
 ====
 
 The requirements estimate the slice at about 119,000 placed cells, for three
-planes. At four planes the levels place 201,266 cells, as sign-off counts
-them (without taps, fill and SRAMs), against 133,905 in the synthesized
-netlists. Logic and registers are those of the function, and the rest is
-what the layout adds for timing, test and the clock. We plan each level at
-its laid-out count by kind, from the cell counts record:
+planes. At four planes the release layout places 190,016 cells, as sign-off
+counts them (without taps, fill and SRAMs). Logic and registers are those of
+the function, and the rest is what the layout adds for timing, test and the
+clock. We plan each level at its laid-out count by kind (cell counts record,
+release layout of commit f8b9bc9):
 
 =============================== ========== ======= ======= ========
 Kind                            Port group Planes  Top     Slice
 =============================== ========== ======= ======= ========
-Logic                           12,904     12,473  9,757   73,846
+Logic                           13,127     17,569  9,691   79,768
 Registers (all scan flops)      12,771     389     6,247   57,720
-Scan enable trees               204        7       91      914
-Clock trees and clock gates     965        36      393     4,289
-Hold buffers at SRAM inputs     3,981      0       0       15,924
-Hold buffers at scan inputs     3,089      2       35      12,393
-Other hold buffers              255        4       1,759   2,783
-Setup, slew and load repair     3,497      7,397   1,784   23,169
-Port buffers                    1,109      3,591   2,201   10,228
-Planned placed cells            38,775     23,899  22,267  201,266
+Scan enable trees               189        2       91      849
+Clock trees and clock gates     1,010      34      377     4,451
+Hold buffers at SRAM inputs     0          0       0       0
+Hold buffers at scan inputs     3,988      2       67      16,021
+Other hold buffers              237        10      2,835   3,793
+Setup, slew and load repair     3,549      1,092   2,165   17,453
+Port buffers                    1,069      3,484   2,201   9,961
+Planned placed cells            35,940     22,582  23,674  190,016
 =============================== ========== ======= ======= ========
 
 The slice column counts the port group four times. The kinds are there for
 these reasons:
 
 - Logic and registers implement the function at four planes, and the
-  registers are the ones in the RTL, all of them mux-D scan flops. Setup
-  repair rebuilds some of the logic without adding function (half of the
-  planes' logic is rebuilt), and the net count is 1,661 cells below that of
-  synthesis.
+  registers are the ones in the RTL, all of them mux-D scan flops. The planes
+  keep each banyan element as a module of its own, for the next revision's
+  ECO, so their logic is mapped element by element and repair rebuilds little
+  of it.
 - The scan multiplexer is inside each scan flop, so scan adds only the
   buffer trees of ``scan_en`` and ``scan_en_ring``, with at most 32 loads a
   buffer.
 - Each tree buffer drives a cluster of up to 24 sinks, and the port groups'
-  wide registers sit behind 168 clock gates each.
-- The SRAM's 50 ps hold exceeds a flop's clock-to-output at FF, so the
-  written SRAM inputs (264 a macro) take about two hold buffers each.
+  wide registers sit behind 168 clock gates each. Each SRAM has a clock
+  buffer of its own, which clocks it 50 ps ahead of the registers that write
+  it, so its inputs need no hold buffers.
 - A scan flop's output reaches the next flop's ``SI`` over a short wire, and
   these shift paths are repaired for hold at FF with ``scan_en`` free.
 - Most of the other hold buffers are the top's, on the paths from the port
   groups' ``dispatch_data`` pins into its payload register stage.
-- Setup, slew and load repair buffer the long wires, most of all in the
-  planes, whose band is 490 um wide and bound by its wires.
+- Setup, slew and load repair buffer the long wires of the port groups and
+  the top.
 - Every switching port of every level has a buffer of its own, and the
-  planes have 3,591 such ports.
-
-The SRAM clock lead in the floorplan notes, which is off, would take the
-hold buffers at the SRAM inputs out of every port group and bring it to
-about 34,600 cells (a slice of about 184,500).
+  planes have 3,484 such ports.
 
 Timing budgets
 ==============
