@@ -210,3 +210,37 @@ What was run and what was not
   the top was not rebuilt on their views, and flat timing was not run. A
   narrower port group also narrows the top's die and the planes band, which
   follow its width.
+
+Release layout
+==============
+
+The release layout took the lead at 50 ps and the narrow outline, together
+with the planes band of 72.024 um and the kept element borders of the planes
+(floorplan notes). ``make cell-kinds`` on the final DEFs of commit f8b9bc9,
+built in a clone of its own whose final DEFs equal those of the release run
+byte for byte:
+
+======================================== ================= ========== ========= =========
+Kind                                     swf_port_group x4 swf_planes swf_slice slice
+======================================== ================= ========== ========= =========
+logic from synthesis                                12,065     17,406     9,322    74,988
+logic rebuilt by setup repair                        1,062        163       369     4,780
+registers, scan flops                               12,771        389     6,247    57,720
+scan enable buffer trees                               189          2        91       849
+clock tree buffers and inverters                       842         34       377     3,779
+clock gates                                            168          0         0       672
+hold buffers at SRAM inputs                              0          0         0         0
+hold buffers at scan inputs                          3,988          2        67    16,021
+hold buffers elsewhere                                 237         10     2,835     3,793
+repair buffers (setup, slew, load, wire)             3,549      1,092     2,165    17,453
+port buffers                                         1,069      3,484     2,201     9,961
+placed cells                                        35,940     22,582    23,674   190,016
+======================================== ================= ========== ========= =========
+
+Against the third layout the slice lost 11,250 cells. The port groups lost
+the 15,924 hold buffers at their SRAM inputs and gained 3,596 on their scan
+shift paths in the denser core. The planes' logic is mapped element by
+element now, which leaves setup repair little to rebuild (163 cells against
+6,904) and cuts their repair buffers from 7,397 to 1,092, but maps 11,837
+more cells in synthesis. The specification's size section plans each level
+at these counts.
