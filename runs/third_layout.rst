@@ -311,5 +311,9 @@ a miter of the dispatcher, whose slot phase steps as in the slice and whose
 results come only in t = 2p+1, and the top's 22 on a miter of the egress with
 an extra plane 0 word in t = 3 (19 minutes); moving that word to t = 5 made the
 proof fail, as it must. Neither miter, nor the stress run, is in the
-repository. The reasons hold only while the levels share one reset and one
-slot phase, which a bench of a partition alone would not give.
+repository, so these proofs are reasoning that no committed run supports. The
+reasons hold only while the levels share one reset and one slot phase, which
+a bench of a partition alone would not give. The survivors record replaces
+them with committed stress runs of the whole slice (``make survivors``), in
+which no survivor changed a port in 8 million cycles, and says that none of
+them is proved.
