@@ -315,5 +315,5 @@ repository, so these proofs are reasoning that no committed run supports. The
 reasons hold only while the levels share one reset and one slot phase, which
 a bench of a partition alone would not give. The survivors record replaces
 them with committed stress runs of the whole slice (``make survivors``), in
-which no survivor changed a port in 8 million cycles, and says that none of
+which no survivor changed a port in 6 to 8 million cycles, and says that none of
 them is proved.
