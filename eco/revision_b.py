@@ -6,13 +6,14 @@ import random
 import re
 import sys
 
-WIDTH = 1024
+WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 STAGE_BITS = [0, 1, 3, 2]
 PLANES = 4
 GATE_FLAVOR = "_ASAP7_75t_SL"
 LEAVES = 4
 LEAF_BUFFER = "BUFx4f"
+PASSES = 10
 
 
 def fail(item, message):
@@ -462,6 +463,102 @@ def gate_element(design, plan, value, by_value, signal, route, name, counts):
     return new_pins
 
 
+def gate_element_at_source(design, plan, value, by_value, signal, name, counts):
+    """Plan one element's change at its upper activity itself, for an element
+    whose netlist mixes the decision with other logic in a way that the
+    split above gets wrong. Every reader of the upper activity then takes
+    ua & ~(priority & la & (ud == ld)), which is revision A's element logic
+    giving revision B's outputs, so no reader needs to be told apart. It
+    costs the late destination bits a compare, so it is kept for the
+    elements that need it."""
+    def carriers(signature):
+        return [net for net in by_value.get(signature, []) if net not in design.input_nets and net in design.driver]
+
+    upper = {net: 0 for net in carriers(signal["ua"])}
+    upper.update({net: 1 for net in carriers(~signal["ua"] & MASK)})
+    if not upper:
+        return "no net carries the upper activity"
+
+    # Nets that a buffer or inverter copies from another carrier follow the
+    # first one, so only the first ones' readers are moved.
+    def copied(net):
+        inst = design.driver[net][0]
+        cell = design.cells[design.masters[inst]]
+        return len(cell["inputs"]) == 1 and any(design.pins[inst].get(pin) in upper for pin in cell["inputs"])
+    roots = [net for net in upper if not copied(net)]
+    spot = centroid(design.places[inst] for net in roots for inst, pin in design.loads.get(net, [])) \
+        if any(design.loads.get(net) for net in roots) else design.places[design.driver[roots[0]][0]]
+
+    def weak(net):
+        master = design.masters[design.driver[net][0]]
+        return master.startswith("HB") or bool(re.search(r"xp\d", master))
+
+    def near(nets):
+        return min(nets, key=lambda net: (weak(net), distance(design.places[design.driver[net][0]], spot), net))
+
+    def pick(signature, label):
+        found = carriers(signature)
+        if found:
+            return near(found), 0
+        found = carriers(~signature & MASK)
+        if found:
+            return near(found), 1
+        raise LookupError(f"no net carries the {label}")
+
+    try:
+        lower_net, lower_inverted = pick(signal["la"], "lower activity")
+        upper_dest, upper_dest_inverted = pick(signal["ud"], "upper destination bit")
+        lower_dest, lower_dest_inverted = pick(signal["ld"], "lower destination bit")
+    except LookupError as error:
+        return str(error)
+    if lower_inverted:
+        lower_net_true = plan.net(f"{name}_source_lower_active")
+        plan.cell(f"{name}_source_lower_inverter", "INVx2" + GATE_FLAVOR, spot, {"A": lower_net, "Y": lower_net_true})
+        lower_net = lower_net_true
+        counts["source"] += 1
+    negative = [net for net in roots if upper[net] == 1]
+    positive = [net for net in roots if upper[net] == 0]
+    if negative:
+        upper_inverted = near(negative)
+    else:
+        upper_inverted = plan.net(f"{name}_source_upper_active_n")
+        plan.cell(f"{name}_source_upper_inverter", "INVx2" + GATE_FLAVOR, spot, {"A": near(positive), "Y": upper_inverted})
+        counts["source"] += 1
+    if positive:
+        upper_true = near(positive)
+    else:
+        upper_true = plan.net(f"{name}_source_upper_active")
+        plan.cell(f"{name}_source_upper_restore", "INVx2" + GATE_FLAVOR, spot, {"A": upper_inverted, "Y": upper_true})
+        counts["source"] += 1
+
+    # ua & ~(priority & la & same) is written as (ua & ~(priority & la)) |
+    # (ua & ud != ld), so that the late destination bits pass two gates.
+    differ = plan.net(f"{name}_source_differ")
+    plan.cell(f"{name}_source_compare", ("XNOR2x2" if upper_dest_inverted != lower_dest_inverted else "XOR2x2") + GATE_FLAVOR,
+              spot, {"A": upper_dest, "B": lower_dest, "Y": differ})
+    kept = plan.net(f"{name}_source_kept")
+    plan.cell(f"{name}_source_priority", "AOI21x1" + GATE_FLAVOR, spot, {"A1": None, "A2": lower_net, "B": upper_inverted, "Y": kept})
+    gated = plan.net(f"{name}_source_upper_decides")
+    plan.cell(f"{name}_source_gate", "AO21x2" + GATE_FLAVOR, spot, {"A1": upper_true, "A2": differ, "B": kept, "Y": gated})
+    counts["source"] += 3
+    gated_inverted = None
+    for net in roots:
+        for inst, pin in list(design.loads.get(net, [])):
+            if inst.startswith(f"{name}_source_"):
+                continue
+            if upper[net] == 0:
+                plan.move(inst, pin, gated)
+            else:
+                if gated_inverted is None:
+                    gated_inverted = plan.net(f"{name}_source_upper_active_n_gated")
+                    plan.cell(f"{name}_source_output_inverter", "INVx2" + GATE_FLAVOR, spot,
+                              {"A": gated, "Y": gated_inverted})
+                    counts["source"] += 1
+                plan.move(inst, pin, gated_inverted)
+    counts["source elements"] += 1
+    return [(f"{name}_source_priority", "A1")]
+
+
 def trace_chain(design, index):
     """The chain's registers in order, each with the pin on its QN net that leads on.
     Repair may have put buffers or inverter pairs between two registers."""
@@ -500,17 +597,10 @@ def trace_chain(design, index):
     return chain
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Plan the revision-B priority change on a routed planes database.")
-    parser.add_argument("dump", help="instances, pins and ports of the database")
-    parser.add_argument("plan", help="the edits, for the layout script")
-    parser.add_argument("--registers", required=True, help="the revision-B synthesis' register record")
-    parser.add_argument("--chains", required=True, help="revision A's scan chain lengths")
-    parser.add_argument("--chains-out", required=True)
-    parser.add_argument("--liberty", action="append", required=True)
-    arguments = parser.parse_args()
-
-    cells = read_liberty(arguments.liberty)
+def run_pass(arguments, cells, source):
+    """One plan of the whole change, with the elements in source changed at
+    their upper activity. Returns the registers that the check by simulation
+    found wrong, or an empty list once the plan is written."""
     design = Design(arguments.dump, cells)
     flops = registers(design)
     original = {name: dict(pins) for name, pins in design.pins.items()}
@@ -621,8 +711,11 @@ def main():
             for element in range(8):
                 name = f"plane{plane}_stage{stage}_element{element}"
                 prefix_element = f"{prefix}.g_stage[{stage}].g_element[{element}].u_element"
-                result = gate_element(design, plan, value, by_value, signals[(stage, element)],
-                                      flops[f"{prefix_element}.route_cross"], name, counts)
+                if (plane, stage, element) in source:
+                    result = gate_element_at_source(design, plan, value, by_value, signals[(stage, element)], name, counts)
+                else:
+                    result = gate_element(design, plan, value, by_value, signals[(stage, element)],
+                                          flops[f"{prefix_element}.route_cross"], name, counts)
                 if isinstance(result, str):
                     missing.append(f"plane {plane} stage {stage} element {element}: {result}")
                     continue
@@ -675,7 +768,8 @@ def main():
             reset = value_after(("reg", "local_rst_n"))
             setup = value_after(f"plane_setup[{plane}]")
             if wrong:
-                fail("simulation", "after the change " + "; ".join(wrong))
+                print("NOTE revision_b/simulation: after the change " + "; ".join(wrong))
+                return [item.split(" in ")[0] for item in wrong]
             if after[design.pins[flop]["D"]] != ~reset & (setup ^ lower_first) & MASK:
                 fail("simulation", f"the priority register of plane {plane} does not toggle as the RTL says")
         for name, pins in original.items():
@@ -697,8 +791,70 @@ def main():
             handle.write(" ".join(fields[:3] + [str(length)]) + "\n")
     print(f"PASS revision_b/simulation: {len(plan.cells)} cells planned: {counts['flops']} registers with"
           f" {2 * counts['flops']} gates, {counts['gates']} priority gates, {counts['copies']} copies of cells that serve both"
-          f" sides, {counts['inverters']} inverters of the upper activity, {counts['tree']} cells in the priority trees;"
+          f" sides, {counts['inverters']} inverters of the upper activity, {counts['tree']} cells in the priority trees,"
+          f" {counts['source']} cells at the upper activity of {counts['source elements']} elements;"
           f" simulation of {2 * WIDTH} cycles agrees with the model")
+    return []
+
+
+def element_of(register):
+    """The (plane, stage, element) whose setting a wrong register shows: a
+    route register's own element, or the last-stage element that drives an
+    arrival register."""
+    match = re.fullmatch(r"g_plane\[(\d+)\]\.u_plane\.g_stage\[(\d)\]\.g_element\[(\d)\]\.u_element\.route_cross", register)
+    if match:
+        return tuple(int(group) for group in match.groups())
+    match = re.fullmatch(r"g_plane\[(\d+)\]\.u_plane\.arrival_registered\[(\d+)\]", register)
+    if match:
+        link = int(match.group(2))
+        for element in range(8):
+            if link in element_links(3, element)[1:]:
+                return int(match.group(1)), 3, element
+    fail("simulation", f"no element for {register}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Plan the revision-B priority change on a routed planes database.")
+    parser.add_argument("dump", help="instances, pins and ports of the database")
+    parser.add_argument("plan", help="the edits, for the layout script")
+    parser.add_argument("--registers", required=True, help="the revision-B synthesis' register record")
+    parser.add_argument("--chains", required=True, help="revision A's scan chain lengths")
+    parser.add_argument("--chains-out", required=True)
+    parser.add_argument("--liberty", action="append", required=True)
+    arguments = parser.parse_args()
+    cells = read_liberty(arguments.liberty)
+
+    # PASSES
+    # Where the check by simulation finds a setting wrong, the earliest wrong
+    # stage of each plane is taken at its upper activity in the next pass,
+    # since a wrong setting also spoils the stages after it. An element that
+    # is still wrong so takes its inputs from a wrong stage before it, whose
+    # feeding elements are taken next.
+    source = set()
+    for attempt in range(PASSES):
+        wrong = run_pass(arguments, cells, source)
+        if not wrong:
+            return
+        elements = [element_of(register) for register in wrong]
+        first = {}
+        for plane, stage, element in elements:
+            first[plane] = min(first.get(plane, stage), stage)
+        earliest = {item for item in elements if item[1] == first[item[0]]}
+        added = earliest - source
+        if not added:
+            # The wrong setting comes in on the element's inputs, from the
+            # stage before, whose own setting was right.
+            for plane, stage, element in earliest:
+                links = element_links(stage, element)[1:]
+                if stage > 0:
+                    added |= {(plane, stage - 1, feeder) for feeder in range(8)
+                              if set(links) & set(element_links(stage - 1, feeder)[1:])}
+            added -= source
+        if not added:
+            fail("simulation", "after the change, with every wrong element at its upper activity: " + "; ".join(wrong))
+        print(f"NOTE revision_b/passes: pass {attempt + 1} takes {sorted(added)} at the upper activity")
+        source |= added
+    fail("simulation", f"no plan agrees with the model after {PASSES} passes")
 
 
 if __name__ == "__main__":
