@@ -185,7 +185,9 @@ proc stitch_chain {registers index head} {
 }
 
 # Removes a net that only a tie drives, with the tie and any buffers between,
-# so that no orphan keeps a scan output's name.
+# so that no orphan keeps a scan output's name. The buffers are those that
+# partition_driver follows, so that a chain moved to a partition's output
+# leaves no buffer behind without a driver.
 proc remove_constant {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -195,7 +197,7 @@ proc remove_constant {net} {
     set master [[$inst getMaster] getName]
     if {[string match TIE* $master]} {
       odb::dbInst_destroy $inst
-    } elseif {[string match BUF* $master]} {
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
       set input [[$inst findITerm A] getNet]
       odb::dbInst_destroy $inst
       if {$input ne "NULL" && [llength [$input getBTerms]] == 0 && [llength [$input getITerms]] <= 1} {
