@@ -614,7 +614,10 @@ def run_pass(arguments, cells, source):
             fields = line.rstrip("\n").split("\t")
             match = re.fullmatch(r"g_plane\[(\d+)\]\.u_plane\.priority_lower", fields[0])
             if match:
-                priority_names[int(match.group(1))] = fields[2]
+                # The database keeps the brackets of a flat name escaped, as
+                # the router read them from the netlist, and so must the new
+                # register, or its name fits no other view of the layout.
+                priority_names[int(match.group(1))] = fields[2].replace("[", "\\[").replace("]", "\\]")
     if sorted(priority_names) != list(range(PLANES)):
         fail("registers", f"the register record names priority registers of planes {sorted(priority_names)}")
 
