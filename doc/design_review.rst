@@ -135,3 +135,11 @@ R9   Equivalence of the patched netlist.        none     None needed: the four r
 R10  The payload must follow the registered     none     None needed: the data state copies the     Bench, both revisions
      route, not the live decision.                       route state register.
 ==== ========================================== ======== ========================================== ===================================
+
+On the release layout (release record) the ECO added 282 cells and moved
+none (R3), the forward half kept +201.2 ps at SS and +64.2 ps of hold at FF
+in revision B (R4 to R6), and the four-state run, the scan shift run through
+every chain and the equivalence of the ECO'd planes passed (R7 to R9). The
+path from the priority registers (R4) was measured only by a query of its
+own on an earlier trial of the ECO (+150.8 ps at SS), not by a committed
+script.

@@ -3,12 +3,18 @@ Integration notes
 =================
 
 These notes are for the chip team that places the slice. The slice is one
-hard block, ``swf_slice``, used eight times on the chip, 495.96 x 419.976 um.
-Its ports and registers are in the interface notes and its behaviour in the
-specification. Two revisions are handed over. Revision A is the base.
-Revision B is the next stepping, which changes only the arbitration inside
-the planes. Both have the same outline, ports, pins, clocks, budgets and
-supply bumps.
+hard block, ``swf_slice``, used eight times on the chip, 492.024 x 401.976 um
+(1.22 to 1). Its ports and registers are in the interface notes and its
+behaviour in the specification. Two revisions are handed over. Revision A is
+the base. Revision B is the next stepping, which changes only the arbitration
+inside the planes. Both have the same outline, ports, pins, clocks, budgets
+and supply bumps.
+
+Every figure below names the run that gave it. "Hand-off of commit f8b9bc9"
+means the named make target run on a clean clone of that commit. Sign-off
+figures (static drop, power and sign-off's own slack) are not repeated here.
+They are in the release record, which is written from the sign-off run of the
+same commit.
 
 Hand-off views
 ==============
@@ -17,11 +23,7 @@ Hand-off views
 ``build/handoff/B``. Revision A is taken from each level's layout. Revision B
 is the same top and port groups with the planes of the revision-B ECO, and
 its slice GDS is streamed from the same top DEF with those planes.
-``make handoff-A`` and ``make handoff-B`` build one revision. Figures marked
-as the hand-off of the third layout come from ``make handoff-A`` on the
-layout rebuilt from the third layout's sources, whose top times as the third
-layout record gives (setup +45.5 ps at SS, hold +8.0 ps at FF, by the flow's
-timer).
+``make handoff-A`` and ``make handoff-B`` build one revision.
 
 ====================================== ==================================================
 File                                   Contents
@@ -47,7 +49,10 @@ File                                   Contents
 - The netlist is one file a level. ``swf_slice.v`` instantiates
   ``swf_port_group`` four times (``u_port_group_0`` to ``_3``) and
   ``swf_planes`` once (``u_planes``), and those modules are in their own
-  files. Read all three for a hierarchical netlist.
+  files. Read all three for a hierarchical netlist. Each level's netlist is
+  flat. Synthesis keeps each banyan element a module, and the element's
+  instance path stays in its cells' names before a slash (for example
+  ``g_plane[0].u_plane.g_stage[0].g_element[0].u_element/route_cross$_SDFFE_PP0P_``).
 - The kit has one set of extraction rules, so each level has one extraction,
   and its three corner files are links to the same file. Read the top's SPEF
   at the top and each partition's under its instances, as our flat timing
@@ -75,37 +80,59 @@ File                                   Contents
   payload inputs reach their outputs through logic alone and have
   combinational arcs instead;
 - each SDC is read back in a session on the layout, which must hold exactly
-  the constraints and give exactly the slack that the level's own SDC gives.
-  In the hand-off of the third layout the timer holds 6,793 constraints in
-  function mode and 6,795 in shift mode either way, and the worst setup slack
-  over SS, TT and FF is +45.5 ps and +539.6 ps, the worst hold +7.9 ps;
+  the constraints and give exactly the slack that the level's own SDC gives
+  (table below);
 - each pin order must equal its committed copy.
+
+The standalone SDCs of the hand-off of commit f8b9bc9 (``make handoff-A``)
+read back as follows, worst slack over SS, TT and FF:
+
+======== ====== ============ =========== ==========
+Revision Mode   Constraints  Setup       Hold
+======== ====== ============ =========== ==========
+A        func   6,793        +24.0 ps    +7.6 ps
+A        shift  6,795        +415.4 ps   +7.6 ps
+B        func   6,793        +24.0 ps    +7.6 ps
+B        shift  6,795        +415.4 ps   +7.6 ps
+======== ====== ============ =========== ==========
+
+Revision B's rows come from ``make handoff-B`` in a clone at the content of
+commit bfe1dc2, whose final databases equal the release run's.
 
 ``make handoff-cases`` runs these checks on their bad inputs in
 ``tests/cases`` and passes only when each fails as it must.
 
+Flat timing of the hand-off
+---------------------------
+
 ``make handoff-timing-A`` (or ``-B``) times the slice flat from the handed-over
-netlists, SPEF and standalone SDCs alone, read as above. On the hand-off of
-the third layout every driver had its parasitics, and the worst slacks were:
+netlists, SPEF and standalone SDCs alone, read as above. The loop columns are
+the dispatch loop's two halves (setup, hold). On the hand-off of commit
+f8b9bc9:
 
-====== ====== ========== ========== ================ ================
-Mode   Corner Setup      Hold       Loop forward     Loop backward
-                                    (setup, hold)    (setup, hold)
-====== ====== ========== ========== ================ ================
-func   SS     +45.9 ps   +31.3 ps   +441.7, +91.2 ps +271.7, +202.1 ps
-func   FF     +291.0 ps  +7.8 ps    +646.1, +44.0 ps +549.1, +90.6 ps
-shift  SS     +539.7 ps  +31.3 ps   \-               \-
-shift  FF     +775.5 ps  +7.8 ps    \-               \-
-====== ====== ========== ========== ================ ================
+======== ====== ====== ========== ========== ================== ==================
+Revision Mode   Corner Setup      Hold       Loop forward       Loop backward
+                                             (setup, hold)      (setup, hold)
+======== ====== ====== ========== ========== ================== ==================
+A        func   SS     +25.3 ps   +30.2 ps   +407.6, +116.5 ps  +260.7, +157.7 ps
+A        func   FF     +301.1 ps  +7.8 ps    +621.8, +61.5 ps   +549.9, +69.1 ps
+A        shift  SS     +415.4 ps  +30.2 ps   \-                 \-
+A        shift  FF     +719.4 ps  +7.8 ps    \-                 \-
+B        func   SS     +25.3 ps   +30.2 ps   +201.2, +118.9 ps  +256.1, +157.9 ps
+B        func   FF     +301.1 ps  +7.8 ps    +512.8, +64.2 ps   +549.2, +69.2 ps
+B        shift  SS     +415.4 ps  +30.2 ps   \-                 \-
+B        shift  FF     +719.4 ps  +7.8 ps    \-                 \-
+======== ====== ====== ========== ========== ================== ==================
 
-These rest on the layout's own extraction, and the port budgets count from
-the top's register as the top's sign-off counts them. The third layout
-record's flat timing, on sign-off's extraction of the same layouts and with
-the budgets counted from the mean of every register of the flat slice, gives
-+45.2 ps of setup at SS and +9.5 ps of hold at FF, with +438.8 ps and
-+283.2 ps on the loop's two halves at SS. The worst hold at FF (+7.8 ps) runs
-from ``egress_ready[12]`` into port group 3, whose registers sit later than
-the top's reference register.
+All 39 items of ``make handoff-timing-A`` passed, and every driver had its
+parasitics (25 output pins drive no net or a net without loads). The forward
+half keeps 407.6 ps at SS, which is more than the 200 ps that revision B
+spends there. These figures rest on the layout's own extraction, and the
+port budgets count from the top's reference register as the standalone SDC
+gives it. The worst hold at FF (+7.8 ps) runs from ``ingress_data[574]`` into
+port group 2, and the worst setup at SS from a result register of port group
+2 into the top's port status. Sign-off's own flat timing, on its own
+extraction, is in the release record.
 
 Clocks and latencies
 ====================
@@ -124,33 +151,53 @@ bounded to 1 ns inside the slice, so the chip needs no relation between them.
 Each partition's tree is built for a stated latency, and the top's tree
 balances the partitions' clock pins by the latencies of their views, so that
 the port registers of all four port groups sit near one mean arrival. The
-figures below are the earliest and latest rising edge at the registers with
-the 5% derates. They come from the hand-off of the third layout: the views
-are read at a 20 ps slew at the clock pin, the top's mean (that of the top's
-own registers, which the port budgets count from) is taken with the SDC's
-driver on the clock, and the top's tree delays from an ideal edge at the
-pin.
+port groups' SRAMs are clocked at least 50 ps ahead of the registers that
+write them at FF, so their clock pins are the earliest sinks of a port group and of the
+slice.
+
+The figures below are the earliest and latest rising edge at the clock
+sinks with the 5% derates, from the hand-off of commit f8b9bc9
+(``make handoff-A``). The views are read at a 20 ps slew at the clock pin.
+The top's mean is that of the top's own registers, which the port budgets
+count from, as the SDC step of ``make handoff-A`` writes it with the SDC's
+driver on the clock. The top's tree delays come from a timing session of our
+own on the top's final database and SPEF with the partitions' views, timed
+from an ideal edge at the pin.
 
 ======================================== ============= ============= =============
 Insertion delay (ps)                     SS            TT            FF
 ======================================== ============= ============= =============
-slice ``clk`` pin to registers (view)    314 to 377    252 to 303    217 to 266
-slice ``clk`` pin, top's mean            345.0         271.2         233.1
-slice ``ring_clk`` pin to registers      184 to 202    146 to 163    126 to 142
-slice ``ring_clk`` pin, top's mean       222.1         172.0         145.9
-top tree to port group 0 and 1 ``clk``   111 to 129    89 to 102     77 to 88
-top tree to port group 2 and 3 ``clk``   121 to 139    98 to 113     86 to 99
-top tree to planes ``clk``               233 to 267    186 to 213    163 to 185
-port group ``clk`` pin to registers      205 to 255    164 to 203    140 to 176
-planes ``clk`` pin to registers          98 to 112     76 to 89      64 to 77
+slice ``clk`` pin to sinks (view)        239 to 371    191 to 298    166 to 263
+slice ``clk`` pin, top's mean            342.9         270.7         233.3
+slice ``ring_clk`` pin to sinks (view)   209 to 228    168 to 182    146 to 158
+slice ``ring_clk`` pin, top's mean       238.6         187.2         160.5
+top tree to port group 0 and 1 ``clk``   106 to 121    86 to 98      76 to 86
+top tree to port group 2 and 3 ``clk``   112 to 127    92 to 105     82 to 93
+top tree to planes ``clk``               227 to 258    181 to 206    157 to 179
+port group ``clk`` pin to sinks (view)   123 to 245    98 to 196     84 to 173
+planes ``clk`` pin to sinks (view)       83 to 98      64 to 78      54 to 67
 ======================================== ============= ============= =============
 
-Flat timing across the hierarchy in the third layout record puts the 5,360
-port registers of the four port groups at a mean clock arrival of 356.4 ps
-at SS (349.7 to 363.1 ps by port group) and 245.1 ps at FF. They spread over
-35.4 ps at SS and 24.2 ps at FF, each within 19.4 ps of the mean against the
-30 ps window of ASAP7's port skew. Port groups 2 and 3 sit 13 ps later than 0
-and 1 at SS.
+The early figures of the port group and of the slice's ``clk`` are those of
+the SRAM clock pins, which are clocked ahead of the registers that write
+them.
+
+The same flat timing (``make handoff-timing-A``) puts the 5,360 port
+registers of the four port groups at these clock arrivals, early and late
+with the derates:
+
+====== ====== ======== ================ =================== ===================
+Corner Edge   Mean     Range            Port groups 0 and 1 Port groups 2 and 3
+====== ====== ======== ================ =================== ===================
+SS     early  331.4 ps 321.0 to 340.9   328.5, 328.8        334.2, 334.3
+SS     late   386.9 ps 372.5 to 397.2   383.5, 383.9        390.1, 390.2
+FF     early  229.8 ps 220.7 to 241.3   226.8, 227.1        232.7, 232.8
+FF     late   266.0 ps 255.9 to 280.2   262.5, 262.8        269.3, 269.4
+====== ====== ======== ================ =================== ===================
+
+Every port register lies within 14.4 ps of its row's mean, against the
+30 ps window of ASAP7's port skew. Port groups 2 and 3 sit about 6 ps later
+than 0 and 1, as the top's tree delivers their clock pins later.
 
 Resets
 ======
@@ -169,13 +216,14 @@ Port budgets
 
 Every budget counts from the clock arrival at one register of the top, the
 one nearest the top's mean at SS, TT and FF (the table above). In the
-standalone SDC this register is the ``-reference_pin`` of each delay
-(``u_payload_stage.deliver_data_out[1042]$_DFF_P_/CLK`` for ``clk``,
-``g_ring[2].u_ring_node.frame_out_data[26]$_SDFF_PP0_/CLK`` for
-``ring_clk``). Measured from the clock pin, an input may therefore arrive
-about 400 + 345 = 745 ps after the edge at SS. All inputs are driven by a
-``BUFx2_ASAP7_75t_R``, all outputs see 4 fF, and the clock uncertainty is
-30 ps for setup and 8 ps for hold.
+standalone SDCs of the hand-off of commit f8b9bc9 this register is the
+``-reference_pin`` of each delay, the same in both modes
+(``u_payload_stage.dispatch_data_out[46]$_DFF_P_/CLK`` for ``clk``,
+``u_ring_control.fail_count[38]$_DFFE_PP_/CLK`` for ``ring_clk``). Measured
+from the clock pin, an input may therefore arrive about 400 + 343 = 743 ps
+after the edge at SS. All inputs are driven by a ``BUFx2_ASAP7_75t_R``, all
+outputs see 4 fF, and the clock uncertainty is 30 ps for setup and 8 ps for
+hold.
 
 ========================================== ========= ====== ====================== ==============
 Ports                                      Clock     Mode   Input delay (max, min) Output delay
@@ -198,50 +246,72 @@ Ports                                      Clock     Mode   Input delay (max, mi
 ========================================== ========= ====== ====================== ==============
 
 The timing views give what the layout achieves, which is more than the
-budget on most ports. At SS with sharp edges, the view's setup of
-``ingress_data[0]`` is about -80 ps against the ``clk`` pin, so data may come
-up to about 1,080 ps after the edge, where the budget allows 745 ps. Time the
-chip against the views, and hold the segmenters and reassembly logic to the
-budgets, which are what sign-off closed the slice against.
+budget on most ports. In the SS view of the hand-off of commit f8b9bc9, with
+sharp edges, the setup of ``ingress_data[0]`` is -73 ps (rising data) and
+-94 ps (falling) against the ``clk`` pin, so data may come up to about
+1,070 ps after the edge, where the budget allows 743 ps. Time the chip
+against the views, and hold the segmenters and reassembly logic to the
+budgets, which are what sign-off closes the slice against.
 
 Supply and static drop
 ======================
 
 The slice's supplies are VDD and VSS on the M8 and M9 mesh, with M9 straps
-1.8 um wide and 8.64 um apart. The chip's grid feeds it through bumps on a
-25 um grid over the whole die, VDD and VSS alternating like the squares of a
-chessboard, so each net has a bump every 50 um. Each bump has a 16 um pad and
-feeds every M9 strap of its net under it. ``swf_slice_power.toml`` lists the
-points (744 on VDD and 912 on VSS) as sign-off reads them, and
-``flow/power_sources.py`` writes them from the top's final DEF.
+1.8 um wide and 8.64 um apart. The chip's grid feeds it through bumps over
+the whole die, VDD and VSS alternating like the squares of a chessboard, on a
+grid of 19 columns by 16 rows (25.9 x 25.1 um), so each net has a bump at
+every second grid point along a row or a column. Each bump has a 16 um pad and feeds every M9 strap of its net
+under it, two straps a bump, at the pad's middle and both ends.
+``swf_slice_power.toml`` lists the points as sign-off reads them, 912 on VDD
+and 912 on VSS (152 bumps a net), and ``flow/power_sources.py`` writes them
+from the top's final DEF.
 
 The 3% static drop limit of each rail is shared as 2% for the top's grid and
-1% inside each partition, since the drops add. From the third layout's
-sign-off run:
+1% inside each partition, since the drops add. The drops of each rail at each
+level, and the power that sign-off counts for them, are those of the sign-off
+run of commit f8b9bc9, in the release record:
 
 ========== =========== =========== =========== ================
 Rail       Top         Port group  Planes      Top and worst
                                                partition
 ========== =========== =========== =========== ================
-VDD        1.80%       0.68%       0.47%       2.48%
-VSS        1.96%       0.68%       0.47%       2.64%
+VDD        release     release     release     release
+           record      record      record      record
+VSS        release     release     release     release
+           record      record      record      record
 ========== =========== =========== =========== ================
 
-Sign-off counts each port group at the 48.3 mW of its own run, 38.8 mW of it
-in the SRAMs, and the whole slice at 212.0 mW. The figures take ideal
-supplies at the bumps, so the drop of the chip's own grid up to the bumps
-adds to them.
+Sign-off takes ideal supplies at the bumps, so the drop of the chip's own grid
+up to the bumps adds to these figures.
 
 Scan
 ====
 
 The slice has full mux-D scan with 21 chains: chains 0 to 19 on ``clk``,
 enabled by ``scan_en``, and chain 20 on ``ring_clk``, enabled by
-``scan_en_ring``. Both enables are 0 in function mode. Chains 0 to 15 hold
-3,193 to 3,194 flops (a port group's chain and one top register), chains 16
-to 19 hold 1,387 to 1,388 (a planes chain and the top's registers), and chain
-20 holds 1,071. ASAP7's scan flops have only an inverted output, so a chain
-inverts its data when it holds an odd number of flops.
+``scan_en_ring``. Both enables are 0 in function mode. ASAP7's scan flops
+have only an inverted output, so a chain inverts its data when it holds an
+odd number of flops.
+
+The chain lengths below are the stitching's own counts in the final layouts
+of commit f8b9bc9 (``scan_chains.txt`` of each level, from the layout
+targets that ``make handoff-A`` builds on). Revision B adds one flop to each
+planes chain and so to each of chains 16 to 19.
+
+=========== ============================================ ============= =============
+Chains      Contents                                     Revision A    Revision B
+=========== ============================================ ============= =============
+0 to 15     a port group chain and one top register      3,193 to      as A
+                                                         3,194
+16 to 19    a planes chain and the top's registers       1,387 to      1,388 to
+                                                         1,388         1,389
+20          the ring (``ring_clk``)                      1,071         as A
+=========== ============================================ ============= =============
+
+Inside the partitions a port group chain holds 3,192 to 3,193 flops and a
+planes chain 97 to 98 (chain 0 holds 98). The revision-B figures
+come from ``make scan-shift-revb`` on the ECO of the release planes, which
+shifted a pattern through all 4 planes chains and all 21 slice chains.
 
 Pin orders
 ==========
@@ -257,63 +327,98 @@ from its west or south end. ``make pin-orders`` writes them again and
   edge. Each port's pins stand straight over the port group pins they join.
 - Clocks, resets, the ring and scan are on M4 on the west edge, 114 pins,
   inside the two channels between the partitions. From south to north, the
-  north channel (255.5 to 264.4 um) holds ``clk``, ``rst_n``, ``ring_clk``,
-  ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[31]`` to ``[0]``,
-  ``ring_out_valid``, ``ring_out_data[31]`` to ``[0]``, ``scan_en``,
-  ``scan_en_ring``, ``scan_in[20]`` to ``[0]`` and ``scan_out[20]``, and the
-  south channel (155.5 to 157.4 um) ``scan_out[19]`` to ``[0]``.
+  north channel (237.0 to 246.96 um, pins from 237.516 to 246.444 um) holds
+  ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+  ``ring_in_data[31]`` to ``[0]``, ``ring_out_valid``, ``ring_out_data[31]``
+  to ``[0]``, ``scan_en``, ``scan_en_ring``, ``scan_in[20]`` to ``[0]`` and
+  ``scan_out[20]``, and the south channel (155.016 to 164.976 um, pins from
+  155.532 to 157.356 um) ``scan_out[19]`` to ``[0]``.
 - Supply pins are not listed, since they are the M9 straps in the LEF.
+- Inside the slice, twelve delivery links of the planes cross the band's
+  midline in the top's channels rather than in the band. The
+  ``deliver_valid`` and ``deliver_data`` pins of planes 0 to 2 for ports 3
+  and 4 (north edge) and 11 and 12 (south edge) stand on the other half of
+  the planes' edge, next to the midline, while the port group pins that they
+  join stay in place. ``swf_planes_pins.csv`` shows them out of port order.
+  The slice's own pins do not change.
 
 Revisions
 =========
 
-Revision B changes which input of a banyan element wins a conflict: in
-revision A the upper input always wins, and in revision B the upper and the
-lower input take turns, slot by slot, from one new register in each plane.
-The specification gives the rule. For the chip:
+Revision B changes which input of a banyan element wins a conflict. In
+revision A the upper input always wins. In revision B the upper and the lower
+input take turns, slot by slot, from one new register in each plane
+(``priority_lower``). The specification gives the rule. For the chip:
 
 - the ports, the pins and their positions, the outline, the LEF, the clocks,
-  the budgets and the supply bumps are the same. ``make check-pin-orders-B``
+  the budgets and the supply bumps are the same, and so are the planes' pins,
+  with the twelve crossed delivery links (Pin orders). ``make check-pin-orders-B``
   holds revision B's final DEFs to the same committed pin orders, and
   ``make handoff-B`` runs the same checks as revision A;
 - the port groups and the top are the same databases and files, so only the
   planes' files differ, and with them the slice's timing views and GDS;
-- each of the four planes' scan chains, and so each of the slice's chains 16
-  to 19, holds one more flop in revision B (1,388 to 1,389).
+- each plane holds one more register, ``priority_lower``, a scan flop of
+  ``clk`` on the planes chain of its plane. Each of the four planes chains,
+  and each of the slice's chains 16 to 19 through them, is therefore one flop
+  longer (Scan);
+- the planes spend the 200 ps that revision A kept free on the forward half
+  of the dispatch loop. The planes' input delay on ``dispatch_active`` and
+  ``dispatch_dest`` is 320 ps instead of 520 ps, and the four stages with
+  their priority gates have 680 ps. The port budgets of the slice do not
+  change;
+- revision B is an ECO on revision A's routed planes (``eco/``), so the
+  planes' outline, pins, grid and every untouched cell are revision A's.
 
-Revision B's planes ECO had not been built when these notes were written, so
-every figure above is revision A's. Before the change the loop keeps
-+441.7 ps at SS on its forward half and +271.7 ps on its backward half
-(hand-off of the third layout), against the 200 ps reserve that the change
-needs on the forward half. ``make handoff-timing-B`` gives the figures after
-it.
+The ECO of the release planes added 282 cells and moved none (release
+record). Revision B's loop keeps 201.2 ps of setup on the forward half at SS,
+206 ps less than revision A's, and its backward half is unchanged within 5 ps
+(flat timing of the hand-off, above).
 
 What is not signed off
 ======================
 
-Every level of revision A passed the whole sign-off (SIGNOFF PASS) from a
-clean checkout of commit 35e4f25, and the project's own scripts passed but
-for one target (third layout record). Open, as ``signoff/pending`` and the
-README list them:
+Neither revision is signed off. Sign-off's own figures of the release run
+are in the release record. Open, as ``signoff/pending`` and the README list them:
 
-- the planes' 54% utilization target, at 6.4%, because the 2,180 wires across
-  the band's midline need a band 90 um high;
-- eleven mutant survivors across the three draws, none of which changes an
-  output of the slice;
-- 201,266 placed cells against the plan's 119,000, most of them buffers that
-  scan, the clock trees, hold and repair add;
-- revision B, which is signed off by a run of its own, not made when these
-  notes were written.
+- the planes' 54% utilization target, at about 8% (8.1% placed, in the
+  floorplan notes), and the ``die_area_um2`` outline goals of the planes
+  (35,009 um2 against at most 6,100) and of the slice (197,782 um2 against
+  at most 170,000), at both revisions. The band's height is set by the 2,240
+  wires that must cross its vertical midline, which need a band at least
+  55 um high. Three attempts (a height sweep, last-stage placement regions
+  with keep-outs at the strap columns, and twelve delivery links carried
+  across the midline in the top's channels) brought the band from 90 um to
+  72.024 um, and the misses stay listed with these figures;
+- revision B's planes failed sign-off's power, drop and parasitics checks in
+  the release run, because the ECO named its new registers with bare
+  brackets; the names are escaped since commit 4a9bb97, and the slice of
+  revision B was not signed off (release record);
+- the top of revision A failed one structure item, a buffer without a
+  driver behind an old scan output, which the stitching since commit
+  f075590 removes (release record).
 
 Not covered, so the chip team knows:
 
-- the top's VSS drop keeps only 0.04 points of its 2% share;
-- DRC ran on 80 to 420 windows of each die, not on all of them, and the kit
-  has no LVS deck, so sign-off traces the GDS's metal and vias to the cells'
-  pins and stops at the partitions' pins at the top;
-- the SRAMs have no layout and a typical view only (see above);
+- under a single hot spot, revision B serves ingress ports 0, 14 and 15 and
+  leaves the other 13 ports without a cell, as revision A leaves ports 3 to
+  15 (hot spot record, from the testbench and the reference model on the
+  RTL);
+- eleven mutant survivors across the three levels' draws. Each agreed with
+  the slice at every port in every cycle of the stress runs of the mutant
+  survivors record, but none of them is proved equivalent;
+- every M9 strap of VDD and VSS in ``swf_slice.lef`` (57 of each) runs from
+  y = -0.009 um to 401.769 um, so it reaches 9 nm below the die's south edge
+  (``SIZE 492.024 BY 401.976``). The top's DEF draws the straps the same way
+  (from -9 to 401769 database units), and the LEF's obstructions on M1 to M9
+  start 23 nm below the edge (y = -0.023 um). A block that abuts the slice's
+  south edge must leave room for them;
+- the SRAMs have no layout and a typical view only (Hand-off views);
+- sign-off runs DRC on sampled windows of each die, not on all of it, and
+  reports how many. The counts of the release run are in the release record.
+  The kit has no LVS deck, so sign-off traces the GDS's metal and vias to the
+  cells' pins and stops at the partitions' pins at the top;
 - the slice's timing views leave out the exceptions between the two clocks
   (set with ``-to``), as the router warns. Those paths lie inside the slice,
   so no port arc rests on them;
-- the flat timing figures rest on sign-off's own extraction of each level,
-  and the SPEF handed over is the layout's own, from the same rules.
+- the flat timing above rests on the layout's own extraction, which is the
+  SPEF handed over. Sign-off extracts each level again with the same rules.

@@ -35,6 +35,14 @@ Run                            Level        Stage reached  WNS (ps)  TNS (ps)  H
 ``third_layout``               planes       sign-off       +26.3 (1) 0         +9.6    12 tracks     0     2,648            35e4f25
 ``third_layout``               top          sign-off       +49.5 (1) 0         +5.7    2 tracks      0     3,417 + blocks   35e4f25
 ``third_layout`` flat timing   slice        flat, SS, FF   +45.2     0         +9.5    \-            \-    \-               35e4f25
+``planes_band_regions`` 77.8   planes       detailed route +25.5     0         +12.1   15 tracks     0     7.5% of core     a6fc5ed
+``planes_band_pins`` 72 um     planes       detailed route +23.4     0         +12.3   26 tracks     0     \-               a967bf2
+``planes_band_pins`` 72 um     top          detailed route +42.8     0         +8.7    2 tracks      0     \-               a967bf2
+``planes_band_pins`` 60 um     planes       detailed route +5.5      0         +14.3   572 tracks    0     \-               a967bf2
+``planes_band_pins`` 54 um     planes       detailed route -8.2      \-        +10.8   1,570 tracks  0     \-               a967bf2
+``cell_counts`` clock lead     port group   final layout   +9.2      0         +11.3   1 track       0     56.3% of core    32e8c54
+``hotspot``                    slice        RTL, A and B   \-        \-        \-      \-            \-    \-               0ec376e
+``survivors``                  slice        RTL stress     \-        \-        \-      \-            \-    \-               0524906
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 
 Records, each under its own title beside this table:
@@ -56,5 +64,13 @@ Records, each under its own title beside this table:
   enables mended, every level rebuilt from a clean checkout through the whole
   sign-off, the project's own scripts, flat timing and the mutant survivors.
 - RTL freeze: the frozen RTL and what it stands on.
+- Planes band regions and planes band pins: the second and third attempts
+  at the band's height.
+- Cell counts: every level's cells by kind, the SRAM clock lead, and the
+  release layout's counts.
+- Hot spot at overload: each ingress port's share in both revisions.
+- Mutant survivors: the committed stress runs behind the survivors.
+- Release 1.0: the release layout of revision A, revision B's ECO, and the
+  whole sign-off of both.
 
 (1) Sign-off's own figure. (2) Only the checks named in the record.
