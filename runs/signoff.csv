@@ -1,36 +1,103 @@
 name,figure,value
 swf_planes,bench_cycles,4207
 swf_planes,bench_hotspot_egress_gbps,60
+swf_planes,bench_hotspot_share_port_0_gbps,26.67
+swf_planes,bench_hotspot_share_port_10_gbps,0
+swf_planes,bench_hotspot_share_port_11_gbps,0
+swf_planes,bench_hotspot_share_port_12_gbps,0
+swf_planes,bench_hotspot_share_port_13_gbps,0
+swf_planes,bench_hotspot_share_port_14_gbps,0
+swf_planes,bench_hotspot_share_port_15_gbps,0
+swf_planes,bench_hotspot_share_port_1_gbps,26.67
+swf_planes,bench_hotspot_share_port_2_gbps,6.67
+swf_planes,bench_hotspot_share_port_3_gbps,0
+swf_planes,bench_hotspot_share_port_4_gbps,0
+swf_planes,bench_hotspot_share_port_5_gbps,0
+swf_planes,bench_hotspot_share_port_6_gbps,0
+swf_planes,bench_hotspot_share_port_7_gbps,0
+swf_planes,bench_hotspot_share_port_8_gbps,0
+swf_planes,bench_hotspot_share_port_9_gbps,0
+swf_planes,bench_hotspot_share_total_gbps,60
 swf_planes,bench_mean_port_gbps,26.67
 swf_planes,bench_port_gbps,26.67
-swf_planes,cell_area_um2,2648.33
-swf_planes,core_area_um2,42807.6
-swf_planes,die_area_um2,44112.5
+swf_planes,cell_area_um2,2640.44
+swf_planes,core_area_um2,33708.1
+swf_planes,die_area_um2,35008.8
 swf_planes,excepted_endpoints,0
 swf_planes,exceptions,1
-swf_planes,hold_slack_ns,0.00957
+swf_planes,hold_slack_ns,0.012075
 swf_planes,period_ns,1
-swf_planes,power_mw,6.63747
-swf_planes,setup_slack_ns,0.026309
-swf_planes,synth_cells,12062
+swf_planes,power_mw,6.78778
+swf_planes,setup_slack_ns,0.009224
+swf_planes,synth_cells,11798
 swf_planes,timed_endpoints,6305
-swf_planes,wire_length_um,820698
+swf_planes,wire_length_um,766345
+swf_planes_revb,bench_cycles,4207
+swf_planes_revb,bench_hotspot_egress_gbps,60
+swf_planes_revb,bench_hotspot_share_port_0_gbps,26.67
+swf_planes_revb,bench_hotspot_share_port_10_gbps,0
+swf_planes_revb,bench_hotspot_share_port_11_gbps,0
+swf_planes_revb,bench_hotspot_share_port_12_gbps,0
+swf_planes_revb,bench_hotspot_share_port_13_gbps,0
+swf_planes_revb,bench_hotspot_share_port_14_gbps,6.67
+swf_planes_revb,bench_hotspot_share_port_15_gbps,26.67
+swf_planes_revb,bench_hotspot_share_port_1_gbps,0
+swf_planes_revb,bench_hotspot_share_port_2_gbps,0
+swf_planes_revb,bench_hotspot_share_port_3_gbps,0
+swf_planes_revb,bench_hotspot_share_port_4_gbps,0
+swf_planes_revb,bench_hotspot_share_port_5_gbps,0
+swf_planes_revb,bench_hotspot_share_port_6_gbps,0
+swf_planes_revb,bench_hotspot_share_port_7_gbps,0
+swf_planes_revb,bench_hotspot_share_port_8_gbps,0
+swf_planes_revb,bench_hotspot_share_port_9_gbps,0
+swf_planes_revb,bench_hotspot_share_total_gbps,60
+swf_planes_revb,bench_mean_port_gbps,26.67
+swf_planes_revb,bench_port_gbps,26.67
+swf_planes_revb,cell_area_um2,2672.35
+swf_planes_revb,core_area_um2,33708.1
+swf_planes_revb,die_area_um2,35008.8
+swf_planes_revb,eco_cells,282
+swf_planes_revb,excepted_endpoints,0
+swf_planes_revb,exceptions,1
+swf_planes_revb,hold_slack_ns,0.011861
+swf_planes_revb,period_ns,1
+swf_planes_revb,setup_slack_ns,0.010145
+swf_planes_revb,synth_cells,12184
+swf_planes_revb,timed_endpoints,6325
+swf_planes_revb,wire_length_um,770089
 swf_port_group,bench_cycles,4207
 swf_port_group,bench_hotspot_egress_gbps,60
+swf_port_group,bench_hotspot_share_port_0_gbps,26.67
+swf_port_group,bench_hotspot_share_port_10_gbps,0
+swf_port_group,bench_hotspot_share_port_11_gbps,0
+swf_port_group,bench_hotspot_share_port_12_gbps,0
+swf_port_group,bench_hotspot_share_port_13_gbps,0
+swf_port_group,bench_hotspot_share_port_14_gbps,0
+swf_port_group,bench_hotspot_share_port_15_gbps,0
+swf_port_group,bench_hotspot_share_port_1_gbps,26.67
+swf_port_group,bench_hotspot_share_port_2_gbps,6.67
+swf_port_group,bench_hotspot_share_port_3_gbps,0
+swf_port_group,bench_hotspot_share_port_4_gbps,0
+swf_port_group,bench_hotspot_share_port_5_gbps,0
+swf_port_group,bench_hotspot_share_port_6_gbps,0
+swf_port_group,bench_hotspot_share_port_7_gbps,0
+swf_port_group,bench_hotspot_share_port_8_gbps,0
+swf_port_group,bench_hotspot_share_port_9_gbps,0
+swf_port_group,bench_hotspot_share_total_gbps,60
 swf_port_group,bench_mean_port_gbps,26.67
 swf_port_group,bench_port_gbps,26.67
-swf_port_group,cell_area_um2,7247.03
-swf_port_group,core_area_um2,35123
-swf_port_group,die_area_um2,36009.4
+swf_port_group,cell_area_um2,7047.45
+swf_port_group,core_area_um2,34835.9
+swf_port_group,die_area_um2,35714.1
 swf_port_group,excepted_endpoints,0
 swf_port_group,exceptions,1
-swf_port_group,hold_slack_ns,0.00198
+swf_port_group,hold_slack_ns,0.012345
 swf_port_group,period_ns,1
-swf_port_group,power_mw,48.287
-swf_port_group,setup_slack_ns,0.013961
+swf_port_group,power_mw,48.7568
+swf_port_group,setup_slack_ns,0.009458
 swf_port_group,synth_cells,26451
 swf_port_group,timed_endpoints,70471
-swf_port_group,wire_length_um,409663
+swf_port_group,wire_length_um,407862
 swf_slice,bench_cycles,4207
 swf_slice,bench_hotspot_egress_gbps,60
 swf_slice,bench_mean_port_gbps,26.67
