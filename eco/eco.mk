@@ -201,7 +201,7 @@ endif
 
 # BAD INPUT OF THE PLAN'S CHECKS
 # A route register of the ECO's own netlist dump is hung on the reset port,
-# and the helper must refuse the database, since the model no longer agrees
+# and the planning script must refuse the database, since the model no longer agrees
 # with it.
 REVB_CASES := $(REVB)/cases
 REVB_LIBERTY := $(foreach flavor,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
@@ -216,7 +216,7 @@ revb-cases:
 	    --chains-out $(REVB_CASES)/scan_chains.txt $(addprefix --liberty ,$(REVB_LIBERTY)) > $(REVB_CASES)/route_on_reset.log 2>&1; then \
 	  echo "FAIL case revision_b_route_on_reset: the plan was accepted, log $(REVB_CASES)/route_on_reset.log"; exit 1; \
 	elif grep -q '^FAIL revision_b/model' $(REVB_CASES)/route_on_reset.log; then \
-	  echo "PASS case revision_b_route_on_reset: the helper refused the database as it must"; grep '^FAIL' $(REVB_CASES)/route_on_reset.log; \
+	  echo "PASS case revision_b_route_on_reset: the planning script refused the database as it must"; grep '^FAIL' $(REVB_CASES)/route_on_reset.log; \
 	else echo "FAIL case revision_b_route_on_reset: no model failure, log $(REVB_CASES)/route_on_reset.log"; exit 1; fi
 
 .PHONY: revb-cases

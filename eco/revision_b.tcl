@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 
 # NETLIST FOR THE PLAN
 # Every instance with a signal pin, its place in microns and its nets, and
-# the ports, as the helper reads them.
+# the ports, as the planning script reads them.
 set dump [open [layout_output eco/database.tsv] w]
 foreach inst [$block getInsts] {
   set pins {}

@@ -132,7 +132,7 @@ $(HANDOFF)/B/swf_slice.gds: $(call handoff_top,B)/final.def flow/gds.py $(call h
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' > $(HANDOFF_WORK)/B/gds.log 2>&1
 
 # STANDALONE SDC
-# The chip team has no sign-off helper, so its calls are resolved in a
+# The chip team has no sign-off procedures, so their calls are resolved in a
 # session on the layout, written out by the resolver and read back in a
 # second session, which must time exactly as the level's own SDC.
 # $(1) revision, $(2) mode

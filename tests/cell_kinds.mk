@@ -16,6 +16,6 @@ cell-kinds:
 cell-kinds-cases:
 	mkdir -p $(CASES)
 	$(call expect_failure,$(call cell_kinds,$(CELL_KINDS_KIT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_DFFHQNV2X.lef) \
-	  --level swf_port_group=tests/cases/cell_kinds_unknown_master.def,cell_kinds_unknown_master,cell_kinds/swf_port_group/masters)
+	  --level swf_port_group=tests/cases/cell_kinds_unknown_master_def.txt,cell_kinds_unknown_master,cell_kinds/swf_port_group/masters)
 
 .PHONY: cell-kinds cell-kinds-cases
