@@ -4,7 +4,7 @@ set output $::env(HANDOFF_OUTPUT)
 file mkdir [file dirname $output]
 
 # A session reads either the level's own SDC, as the flow's reports do, and
-# writes the values of sign-off's helper, or the standalone SDC made from
+# writes the values of sign-off's SDC procedures, or the standalone SDC made from
 # them. Both then write the constraints as the timer holds them, which must
 # be the same.
 set standalone [expr {[info exists ::env(HANDOFF_STANDALONE)] && $::env(HANDOFF_STANDALONE) ne ""}]
@@ -23,7 +23,7 @@ if {$standalone} {
 set values [open $output.new w]
 
 # REFERENCE PINS
-# The helper takes the register whose clock arrival is nearest the mean at
+# The procedures take the register whose clock arrival is nearest the mean at
 # every corner of the session. The name is written as get_pins finds it.
 if {!$standalone} {
   foreach clock [get_clocks *] {

@@ -214,7 +214,7 @@ What was run and what was not
 Release layout
 ==============
 
-The release layout took the lead at 50 ps and the narrow outline, together
+The release layout took the clock lead at 50 ps and the narrow outline, together
 with the planes band of 72.024 um and the kept element borders of the planes
 (floorplan notes). ``make cell-kinds`` on the final DEFs of commit f8b9bc9,
 built in a clone of its own whose final DEFs equal those of the release run
