@@ -216,31 +216,35 @@ Release layout
 
 The release layout took the clock lead at 50 ps and the narrow outline, together
 with the planes band of 72.024 um and the kept element borders of the planes
-(floorplan notes). ``make cell-kinds`` on the final DEFs of commit f8b9bc9,
-built in a clone of its own whose final DEFs equal those of the release run
-byte for byte:
+(floorplan notes). ``make cell-kinds`` on the final DEFs of the release run
+(commit f7ca2dd, release record):
 
 ======================================== ================= ========== ========= =========
 Kind                                     swf_port_group x4 swf_planes swf_slice slice
 ======================================== ================= ========== ========= =========
-logic from synthesis                                12,065     17,406     9,322    74,988
-logic rebuilt by setup repair                        1,062        163       369     4,780
+logic from synthesis                                12,065     17,406     9,315    74,981
+logic rebuilt by setup repair                        1,062        163       367     4,778
 registers, scan flops                               12,771        389     6,247    57,720
-scan enable buffer trees                               189          2        91       849
-clock tree buffers and inverters                       842         34       377     3,779
+scan enable buffer trees                               189          2        93       851
+clock tree buffers and inverters                       842         34       381     3,783
 clock gates                                            168          0         0       672
 hold buffers at SRAM inputs                              0          0         0         0
-hold buffers at scan inputs                          3,988          2        67    16,021
-hold buffers elsewhere                                 237         10     2,835     3,793
-repair buffers (setup, slew, load, wire)             3,549      1,092     2,165    17,453
+hold buffers at scan inputs                          3,988          2        59    16,013
+hold buffers elsewhere                                 237         10     2,274     3,232
+repair buffers (setup, slew, load, wire)             3,549      1,092     2,147    17,435
 port buffers                                         1,069      3,484     2,201     9,961
-placed cells                                        35,940     22,582    23,674   190,016
+placed cells                                        35,940     22,582    23,084   189,426
 ======================================== ================= ========== ========= =========
 
-Against the third layout the slice lost 11,250 cells. The port groups lost
+Against the third layout the slice lost 11,840 cells. The port groups lost
 the 15,924 hold buffers at their SRAM inputs and gained 3,596 on their scan
 shift paths in the denser core. The planes' logic is mapped element by
 element now, which leaves setup repair little to rebuild (163 cells against
 6,904) and cuts their repair buffers from 7,397 to 1,092, but maps 11,837
 more cells in synthesis. The specification's size section plans each level
 at these counts.
+
+The first release run, at commit f8b9bc9, placed 590 more cells at the top
+(23,674), 569 of them hold buffers. Its scan stitching had left one buffer
+without a driver behind an old scan output, and the fixed stitching of
+commit f075590 gives the counts above.

@@ -43,11 +43,13 @@ Run                            Level        Stage reached  WNS (ps)  TNS (ps)  H
 ``cell_counts`` clock lead     port group   final layout   +9.2      0         +11.3   1 track       0     56.3% of core    32e8c54
 ``hotspot``                    slice        RTL, A and B   \-        \-        \-      \-            \-    \-               0ec376e
 ``survivors``                  slice        RTL stress     \-        \-        \-      \-            \-    \-               0524906
-``release`` revision A         port group   sign-off       +9.5 (1)  0         +12.3   \-            0     7,047 + 8 SRAMs  bfe1dc2
-``release`` revision A         planes       sign-off       +9.2 (1)  0         +12.1   24 tracks     0     2,640            bfe1dc2
-``release`` revision A         top          sign-off (3)   +33.1 (1) 0         +8.9    1 track       0     \-               bfe1dc2
-``release`` revision B         planes       sign-off       +10.1 (1) 0         +11.9   \-            0     2,672            bfe1dc2
-``release`` flat timing        slice A, B   hand-off views +25.3     0         +7.8    \-            \-    \-               bfe1dc2
+``release`` revision A         port group   sign-off       +9.5 (1)  0         +12.3   \-            0     7,047 + 8 SRAMs  f7ca2dd
+``release`` revision A         planes       sign-off       +9.2 (1)  0         +12.1   24 tracks     0     2,640            f7ca2dd
+``release`` revision A         top          sign-off       +41.8 (1) 0         +10.4   2 tracks      0     3,476 + blocks   f7ca2dd
+``release`` revision B         planes       sign-off       +10.1 (1) 0         +12.1   \-            0     2,672            f7ca2dd
+``release`` revision B         top          sign-off       +41.8 (1) 0         +10.4   \-            0     3,476 + blocks   f7ca2dd
+``release`` flat timing        slice A      sign-off's RC  +45.8     0         +10.4   \-            \-    \-               f7ca2dd
+``release`` flat timing        slice A, B   hand-off views +38.5     0         +11.0   \-            \-    \-               f7ca2dd
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 
 Records, each under its own title beside this table:
@@ -78,5 +80,4 @@ Records, each under its own title beside this table:
 - Release 1.0: the release layout of revision A, revision B's ECO, and the
   whole sign-off of both.
 
-(1) Sign-off's own figure. (2) Only the checks named in the record. (3) Stopped
-before its DRC, levels and goals finished (release record).
+(1) Sign-off's own figure. (2) Only the checks named in the record.

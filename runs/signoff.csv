@@ -59,8 +59,9 @@ swf_planes_revb,die_area_um2,35008.8
 swf_planes_revb,eco_cells,282
 swf_planes_revb,excepted_endpoints,0
 swf_planes_revb,exceptions,1
-swf_planes_revb,hold_slack_ns,0.011861
+swf_planes_revb,hold_slack_ns,0.012076
 swf_planes_revb,period_ns,1
+swf_planes_revb,power_mw,6.90502
 swf_planes_revb,setup_slack_ns,0.010145
 swf_planes_revb,synth_cells,12184
 swf_planes_revb,timed_endpoints,6325
@@ -100,18 +101,70 @@ swf_port_group,timed_endpoints,70471
 swf_port_group,wire_length_um,407862
 swf_slice,bench_cycles,4207
 swf_slice,bench_hotspot_egress_gbps,60
+swf_slice,bench_hotspot_share_port_0_gbps,26.67
+swf_slice,bench_hotspot_share_port_10_gbps,0
+swf_slice,bench_hotspot_share_port_11_gbps,0
+swf_slice,bench_hotspot_share_port_12_gbps,0
+swf_slice,bench_hotspot_share_port_13_gbps,0
+swf_slice,bench_hotspot_share_port_14_gbps,0
+swf_slice,bench_hotspot_share_port_15_gbps,0
+swf_slice,bench_hotspot_share_port_1_gbps,26.67
+swf_slice,bench_hotspot_share_port_2_gbps,6.67
+swf_slice,bench_hotspot_share_port_3_gbps,0
+swf_slice,bench_hotspot_share_port_4_gbps,0
+swf_slice,bench_hotspot_share_port_5_gbps,0
+swf_slice,bench_hotspot_share_port_6_gbps,0
+swf_slice,bench_hotspot_share_port_7_gbps,0
+swf_slice,bench_hotspot_share_port_8_gbps,0
+swf_slice,bench_hotspot_share_port_9_gbps,0
+swf_slice,bench_hotspot_share_total_gbps,60
 swf_slice,bench_mean_port_gbps,26.67
 swf_slice,bench_port_gbps,26.67
-swf_slice,cell_area_um2,3417.19
-swf_slice,core_area_um2,208219
-swf_slice,die_area_um2,208291
+swf_slice,cell_area_um2,3475.71
+swf_slice,core_area_um2,197664
+swf_slice,die_area_um2,197782
 swf_slice,excepted_endpoints,3412
 swf_slice,exceptions,14
-swf_slice,hold_slack_ns,0.005699
+swf_slice,hold_slack_ns,0.010428
 swf_slice,max_delays_ns,1
 swf_slice,period_ns,1
-swf_slice,power_mw,212.023
-swf_slice,setup_slack_ns,0.049451
+swf_slice,power_mw,214.323
+swf_slice,setup_slack_ns,0.041815
 swf_slice,synth_cells,16039
 swf_slice,timed_endpoints,40824
-swf_slice,wire_length_um,170236
+swf_slice,wire_length_um,183610
+swf_slice_revb,bench_cycles,4207
+swf_slice_revb,bench_hotspot_egress_gbps,60
+swf_slice_revb,bench_hotspot_share_port_0_gbps,26.67
+swf_slice_revb,bench_hotspot_share_port_10_gbps,0
+swf_slice_revb,bench_hotspot_share_port_11_gbps,0
+swf_slice_revb,bench_hotspot_share_port_12_gbps,0
+swf_slice_revb,bench_hotspot_share_port_13_gbps,0
+swf_slice_revb,bench_hotspot_share_port_14_gbps,6.67
+swf_slice_revb,bench_hotspot_share_port_15_gbps,26.67
+swf_slice_revb,bench_hotspot_share_port_1_gbps,0
+swf_slice_revb,bench_hotspot_share_port_2_gbps,0
+swf_slice_revb,bench_hotspot_share_port_3_gbps,0
+swf_slice_revb,bench_hotspot_share_port_4_gbps,0
+swf_slice_revb,bench_hotspot_share_port_5_gbps,0
+swf_slice_revb,bench_hotspot_share_port_6_gbps,0
+swf_slice_revb,bench_hotspot_share_port_7_gbps,0
+swf_slice_revb,bench_hotspot_share_port_8_gbps,0
+swf_slice_revb,bench_hotspot_share_port_9_gbps,0
+swf_slice_revb,bench_hotspot_share_total_gbps,60
+swf_slice_revb,bench_mean_port_gbps,26.67
+swf_slice_revb,bench_port_gbps,26.67
+swf_slice_revb,cell_area_um2,3475.71
+swf_slice_revb,core_area_um2,197664
+swf_slice_revb,die_area_um2,197782
+swf_slice_revb,eco_cells,0
+swf_slice_revb,excepted_endpoints,3412
+swf_slice_revb,exceptions,14
+swf_slice_revb,hold_slack_ns,0.010428
+swf_slice_revb,max_delays_ns,1
+swf_slice_revb,period_ns,1
+swf_slice_revb,power_mw,214.429
+swf_slice_revb,setup_slack_ns,0.041815
+swf_slice_revb,synth_cells,16039
+swf_slice_revb,timed_endpoints,40824
+swf_slice_revb,wire_length_um,183610
