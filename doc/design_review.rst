@@ -137,9 +137,10 @@ R10  The payload must follow the registered     none     None needed: the data s
 ==== ========================================== ======== ========================================== ===================================
 
 On the release layout (release record) the ECO added 282 cells and moved
-none (R3), the forward half kept +201.2 ps at SS and +64.2 ps of hold at FF
+none (R3), the forward half kept +213.9 ps at SS and +55.1 ps of hold at FF
 in revision B (R4 to R6), and the four-state run, the scan shift run through
 every chain and the equivalence of the ECO'd planes passed (R7 to R9). The
-path from the priority registers (R4) was measured only by a query of its
-own on an earlier trial of the ECO (+150.8 ps at SS), not by a committed
-script.
+path from the priority registers (R4) lies inside the planes, whose sign-off
+run times every path of revision B at +10.1 ps or more at SS; its own slack
+was measured only by a query of its own on an earlier trial of the ECO
+(+150.8 ps at SS), not by a committed script.

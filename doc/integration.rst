@@ -10,11 +10,11 @@ the base. Revision B is the next stepping, which changes only the arbitration
 inside the planes. Both have the same outline, ports, pins, clocks, budgets
 and supply bumps.
 
-Every figure below names the run that gave it. "Hand-off of commit f8b9bc9"
-means the named make target run on a clean clone of that commit. Sign-off
-figures (static drop, power and sign-off's own slack) are not repeated here.
-They are in the release record, which is written from the sign-off run of the
-same commit.
+Every figure below names the run that gave it. "Hand-off of commit f7ca2dd"
+means the named make target run on the databases of the release run, a clean
+clone of that commit. Sign-off's own slack and power are not repeated here;
+they are in the release record, which is written from the sign-off run of the
+same commit. Only the static drop is given here too (Supply and static drop).
 
 Hand-off views
 ==============
@@ -84,20 +84,20 @@ File                                   Contents
   (table below);
 - each pin order must equal its committed copy.
 
-The standalone SDCs of the hand-off of commit f8b9bc9 (``make handoff-A``)
+The standalone SDCs of the hand-off of commit f7ca2dd (``make handoff``)
 read back as follows, worst slack over SS, TT and FF:
 
 ======== ====== ============ =========== ==========
 Revision Mode   Constraints  Setup       Hold
 ======== ====== ============ =========== ==========
-A        func   6,793        +24.0 ps    +7.6 ps
-A        shift  6,795        +415.4 ps   +7.6 ps
-B        func   6,793        +24.0 ps    +7.6 ps
-B        shift  6,795        +415.4 ps   +7.6 ps
+A        func   6,793        +37.3 ps    +11.0 ps
+A        shift  6,795        +535.2 ps   +11.0 ps
+B        func   6,793        +37.3 ps    +11.0 ps
+B        shift  6,795        +535.2 ps   +11.0 ps
 ======== ====== ============ =========== ==========
 
-Revision B's rows come from ``make handoff-B`` in a clone at the content of
-commit bfe1dc2, whose final databases equal the release run's.
+The two revisions read the same, since the session times the top against
+the partitions' views and revision B's planes keep their boundary timing.
 
 ``make handoff-cases`` runs these checks on their bad inputs in
 ``tests/cases`` and passes only when each fails as it must.
@@ -108,30 +108,30 @@ Flat timing of the hand-off
 ``make handoff-timing-A`` (or ``-B``) times the slice flat from the handed-over
 netlists, SPEF and standalone SDCs alone, read as above. The loop columns are
 the dispatch loop's two halves (setup, hold). On the hand-off of commit
-f8b9bc9:
+f7ca2dd:
 
 ======== ====== ====== ========== ========== ================== ==================
 Revision Mode   Corner Setup      Hold       Loop forward       Loop backward
                                              (setup, hold)      (setup, hold)
 ======== ====== ====== ========== ========== ================== ==================
-A        func   SS     +25.3 ps   +30.2 ps   +407.6, +116.5 ps  +260.7, +157.7 ps
-A        func   FF     +301.1 ps  +7.8 ps    +621.8, +61.5 ps   +549.9, +69.1 ps
-A        shift  SS     +415.4 ps  +30.2 ps   \-                 \-
-A        shift  FF     +719.4 ps  +7.8 ps    \-                 \-
-B        func   SS     +25.3 ps   +30.2 ps   +201.2, +118.9 ps  +256.1, +157.9 ps
-B        func   FF     +301.1 ps  +7.8 ps    +512.8, +64.2 ps   +549.2, +69.2 ps
-B        shift  SS     +415.4 ps  +30.2 ps   \-                 \-
-B        shift  FF     +719.4 ps  +7.8 ps    \-                 \-
+A        func   SS     +38.5 ps   +33.2 ps   +419.6, +104.0 ps  +247.5, +171.0 ps
+A        func   FF     +291.6 ps  +11.0 ps   +631.2, +52.0 ps   +540.8, +79.1 ps
+A        shift  SS     +535.2 ps  +33.2 ps   \-                 \-
+A        shift  FF     +770.4 ps  +11.0 ps   \-                 \-
+B        func   SS     +38.5 ps   +33.2 ps   +213.9, +106.4 ps  +242.9, +171.2 ps
+B        func   FF     +291.6 ps  +11.0 ps   +522.4, +55.1 ps   +540.1, +79.2 ps
+B        shift  SS     +535.2 ps  +33.2 ps   \-                 \-
+B        shift  FF     +770.4 ps  +11.0 ps   \-                 \-
 ======== ====== ====== ========== ========== ================== ==================
 
-All 39 items of ``make handoff-timing-A`` passed, and every driver had its
-parasitics (25 output pins drive no net or a net without loads). The forward
-half keeps 407.6 ps at SS, which is more than the 200 ps that revision B
-spends there. These figures rest on the layout's own extraction, and the
+All 39 items of ``make handoff-timing-A`` and of ``-B`` passed, and every
+driver had its parasitics (24 output pins in revision A and 63 in revision B
+drive no net or a net without loads). The forward half keeps 419.6 ps at SS,
+which is more than the 200 ps that revision B spends there. These figures rest on the layout's own extraction, and the
 port budgets count from the top's reference register as the standalone SDC
-gives it. The worst hold at FF (+7.8 ps) runs from ``ingress_data[574]`` into
-port group 2, and the worst setup at SS from a result register of port group
-2 into the top's port status. Sign-off's own flat timing, on its own
+gives it. The worst hold at FF (+11.0 ps) runs along a top scan chain
+between two of the payload stage's registers, and the worst setup at SS from
+a slot phase register of port group 2 into the top's port status. Sign-off's own flat timing, on its own
 extraction, is in the release record.
 
 Clocks and latencies
@@ -156,24 +156,20 @@ write them at FF, so their clock pins are the earliest sinks of a port group and
 slice.
 
 The figures below are the earliest and latest rising edge at the clock
-sinks with the 5% derates, from the hand-off of commit f8b9bc9
-(``make handoff-A``). The views are read at a 20 ps slew at the clock pin.
-The top's mean is that of the top's own registers, which the port budgets
-count from, as the SDC step of ``make handoff-A`` writes it with the SDC's
-driver on the clock. The top's tree delays come from a timing session of our
-own on the top's final database and SPEF with the partitions' views, timed
-from an ideal edge at the pin.
+sinks with the 5% derates, from the hand-off of commit f7ca2dd
+(``make handoff``, whose view check writes them for each level). The views
+are read at a 20 ps slew at the clock pin. The top's mean is that of the
+top's own registers, which the port budgets count from, as the SDC step of
+``make handoff`` writes it with the SDC's driver on the clock. Both
+revisions give the same figures within 0.4 ps (the planes' own sinks).
 
 ======================================== ============= ============= =============
 Insertion delay (ps)                     SS            TT            FF
 ======================================== ============= ============= =============
-slice ``clk`` pin to sinks (view)        239 to 371    191 to 298    166 to 263
-slice ``clk`` pin, top's mean            342.9         270.7         233.3
-slice ``ring_clk`` pin to sinks (view)   209 to 228    168 to 182    146 to 158
-slice ``ring_clk`` pin, top's mean       238.6         187.2         160.5
-top tree to port group 0 and 1 ``clk``   106 to 121    86 to 98      76 to 86
-top tree to port group 2 and 3 ``clk``   112 to 127    92 to 105     82 to 93
-top tree to planes ``clk``               227 to 258    181 to 206    157 to 179
+slice ``clk`` pin to sinks (view)        240 to 373    192 to 300    167 to 265
+slice ``clk`` pin, top's mean            355.7         281.8         243.2
+slice ``ring_clk`` pin to sinks (view)   192 to 208    153 to 167    133 to 146
+slice ``ring_clk`` pin, top's mean       208.8         164.6         141.4
 port group ``clk`` pin to sinks (view)   123 to 245    98 to 196     84 to 173
 planes ``clk`` pin to sinks (view)       83 to 98      64 to 78      54 to 67
 ======================================== ============= ============= =============
@@ -182,21 +178,21 @@ The early figures of the port group and of the slice's ``clk`` are those of
 the SRAM clock pins, which are clocked ahead of the registers that write
 them.
 
-The same flat timing (``make handoff-timing-A``) puts the 5,360 port
+The same flat timing (``make handoff-timing-A``, commit f7ca2dd) puts the 5,360 port
 registers of the four port groups at these clock arrivals, early and late
 with the derates:
 
 ====== ====== ======== ================ =================== ===================
 Corner Edge   Mean     Range            Port groups 0 and 1 Port groups 2 and 3
 ====== ====== ======== ================ =================== ===================
-SS     early  331.4 ps 321.0 to 340.9   328.5, 328.8        334.2, 334.3
-SS     late   386.9 ps 372.5 to 397.2   383.5, 383.9        390.1, 390.2
-FF     early  229.8 ps 220.7 to 241.3   226.8, 227.1        232.7, 232.8
-FF     late   266.0 ps 255.9 to 280.2   262.5, 262.8        269.3, 269.4
+SS     early  332.9 ps 322.0 to 342.7   329.8, 329.6        336.0, 336.0
+SS     late   388.5 ps 373.6 to 399.2   384.9, 384.7        392.2, 392.2
+FF     early  230.9 ps 221.7 to 242.5   228.0, 227.8        234.0, 234.0
+FF     late   267.0 ps 256.7 to 281.3   263.6, 263.3        270.5, 270.6
 ====== ====== ======== ================ =================== ===================
 
-Every port register lies within 14.4 ps of its row's mean, against the
-30 ps window of ASAP7's port skew. Port groups 2 and 3 sit about 6 ps later
+Every port register lies within 14.9 ps of its row's mean, against the
+30 ps window of ASAP7's port skew. Port groups 2 and 3 sit about 7 ps later
 than 0 and 1, as the top's tree delivers their clock pins later.
 
 Resets
@@ -216,11 +212,11 @@ Port budgets
 
 Every budget counts from the clock arrival at one register of the top, the
 one nearest the top's mean at SS, TT and FF (the table above). In the
-standalone SDCs of the hand-off of commit f8b9bc9 this register is the
+standalone SDCs of the hand-off of commit f7ca2dd this register is the
 ``-reference_pin`` of each delay, the same in both modes
-(``u_payload_stage.dispatch_data_out[46]$_DFF_P_/CLK`` for ``clk``,
-``u_ring_control.fail_count[38]$_DFFE_PP_/CLK`` for ``ring_clk``). Measured
-from the clock pin, an input may therefore arrive about 400 + 343 = 743 ps
+(``u_payload_stage.dispatch_data_out[1707]$_DFF_P_/CLK`` for ``clk``,
+``g_ring[0].u_ring_node.frame_out_data[16]$_SDFF_PP0_/CLK`` for ``ring_clk``). Measured
+from the clock pin, an input may therefore arrive about 400 + 356 = 756 ps
 after the edge at SS. All inputs are driven by a ``BUFx2_ASAP7_75t_R``, all
 outputs see 4 fF, and the clock uncertainty is 30 ps for setup and 8 ps for
 hold.
@@ -246,10 +242,10 @@ Ports                                      Clock     Mode   Input delay (max, mi
 ========================================== ========= ====== ====================== ==============
 
 The timing views give what the layout achieves, which is more than the
-budget on most ports. In the SS view of the hand-off of commit f8b9bc9, with
-sharp edges, the setup of ``ingress_data[0]`` is -73 ps (rising data) and
--94 ps (falling) against the ``clk`` pin, so data may come up to about
-1,070 ps after the edge, where the budget allows 743 ps. Time the chip
+budget on most ports. In the SS view of the hand-off of commit f7ca2dd, with
+sharp edges, the setup of ``ingress_data[0]`` is -79 ps (rising data) and
+-99 ps (falling) against the ``clk`` pin, so data may come up to about
+1,080 ps after the edge, where the budget allows 756 ps. Time the chip
 against the views, and hold the segmenters and reassembly logic to the
 budgets, which are what sign-off closes the slice against.
 
@@ -268,18 +264,16 @@ from the top's final DEF.
 
 The 3% static drop limit of each rail is shared as 2% for the top's grid and
 1% inside each partition, since the drops add. The drops of each rail at each
-level, and the power that sign-off counts for them, are those of the sign-off
-run of commit f8b9bc9, in the release record:
+level are those of the sign-off run of commit f7ca2dd (release record), with
+the planes of revision B in brackets:
 
-========== =========== =========== =========== ================
-Rail       Top         Port group  Planes      Top and worst
-                                               partition
-========== =========== =========== =========== ================
-VDD        release     release     release     release
-           record      record      record      record
-VSS        release     release     release     release
-           record      record      record      record
-========== =========== =========== =========== ================
+========== =========== =========== ============== ================
+Rail       Top         Port group  Planes         Top and worst
+                                                  partition
+========== =========== =========== ============== ================
+VDD        1.03%       0.75%       0.71% (0.60%)  1.78%
+VSS        1.30%       0.89%       0.64% (0.50%)  2.19%
+========== =========== =========== ============== ================
 
 Sign-off takes ideal supplies at the bumps, so the drop of the chip's own grid
 up to the bumps adds to these figures.
@@ -294,8 +288,9 @@ have only an inverted output, so a chain inverts its data when it holds an
 odd number of flops.
 
 The chain lengths below are the stitching's own counts in the final layouts
-of commit f8b9bc9 (``scan_chains.txt`` of each level, from the layout
-targets that ``make handoff-A`` builds on). Revision B adds one flop to each
+of commit f7ca2dd (``scan_chains.txt`` of each level, from the layout
+targets that ``make handoff-A`` builds on), and the scan shift runs of the
+release run shifted a pattern through each of them. Revision B adds one flop to each
 planes chain and so to each of chains 16 to 19.
 
 =========== ============================================ ============= =============
@@ -370,15 +365,17 @@ input take turns, slot by slot, from one new register in each plane
   planes' outline, pins, grid and every untouched cell are revision A's.
 
 The ECO of the release planes added 282 cells and moved none (release
-record). Revision B's loop keeps 201.2 ps of setup on the forward half at SS,
-206 ps less than revision A's, and its backward half is unchanged within 5 ps
-(flat timing of the hand-off, above).
+record). Revision B's loop keeps 213.9 ps of setup on the forward half at SS,
+205.7 ps less than revision A's, and its backward half is unchanged within
+5 ps (flat timing of the hand-off, above).
 
 What is not signed off
 ======================
 
-Neither revision is signed off. Sign-off's own figures of the release run
-are in the release record. Open, as ``signoff/pending`` and the README list them:
+Neither revision is signed off as a whole. Sign-off's own figures of the
+release run are in the release record. The port group passed (SIGNOFF PASS);
+the planes and the slice of both revisions are OPEN, and every open item is
+one of these, as ``signoff/pending`` and the README list them:
 
 - the planes' 54% utilization target, at about 8% (8.1% placed, in the
   floorplan notes), and the ``die_area_um2`` outline goals of the planes
@@ -389,13 +386,8 @@ are in the release record. Open, as ``signoff/pending`` and the README list them
   with keep-outs at the strap columns, and twelve delivery links carried
   across the midline in the top's channels) brought the band from 90 um to
   72.024 um, and the misses stay listed with these figures;
-- revision B's planes failed sign-off's power, drop and parasitics checks in
-  the release run, because the ECO named its new registers with bare
-  brackets; the names are escaped since commit 4a9bb97, and the slice of
-  revision B was not signed off (release record);
-- the top of revision A failed one structure item, a buffer without a
-  driver behind an old scan output, which the stitching since commit
-  f075590 removes (release record).
+- the slice's levels check at both revisions, which reads the planes' run as
+  OPEN for the rows above.
 
 Not covered, so the chip team knows:
 
@@ -405,7 +397,9 @@ Not covered, so the chip team knows:
   RTL);
 - eleven mutant survivors across the three levels' draws. Each agreed with
   the slice at every port in every cycle of the stress runs of the mutant
-  survivors record, but none of them is proved equivalent;
+  survivors record, but none of them is proved equivalent, and revision B's
+  draws leave four in the planes and one at the top that no stress run has
+  taken (release record);
 - every M9 strap of VDD and VSS in ``swf_slice.lef`` (57 of each) runs from
   y = -0.009 um to 401.769 um, so it reaches 9 nm below the die's south edge
   (``SIZE 492.024 BY 401.976``). The top's DEF draws the straps the same way

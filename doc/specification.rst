@@ -507,25 +507,25 @@ Size
 ====
 
 The requirements estimate the slice at about 119,000 placed cells, for three
-planes. At four planes the release layout places 190,016 cells, as sign-off
+planes. At four planes the release layout places 189,426 cells, as sign-off
 counts them (without taps, fill and SRAMs). Logic and registers are those of
 the function, and the rest is what the layout adds for timing, test and the
 clock. We plan each level at its laid-out count by kind (cell counts record,
-release layout of commit f8b9bc9):
+release layout of commit f7ca2dd):
 
 =============================== ========== ======= ======= ========
 Kind                            Port group Planes  Top     Slice
 =============================== ========== ======= ======= ========
-Logic                           13,127     17,569  9,691   79,768
+Logic                           13,127     17,569  9,682   79,759
 Registers (all scan flops)      12,771     389     6,247   57,720
-Scan enable trees               189        2       91      849
-Clock trees and clock gates     1,010      34      377     4,451
+Scan enable trees               189        2       93      851
+Clock trees and clock gates     1,010      34      381     4,455
 Hold buffers at SRAM inputs     0          0       0       0
-Hold buffers at scan inputs     3,988      2       67      16,021
-Other hold buffers              237        10      2,835   3,793
-Setup, slew and load repair     3,549      1,092   2,165   17,453
+Hold buffers at scan inputs     3,988      2       59      16,013
+Other hold buffers              237        10      2,274   3,232
+Setup, slew and load repair     3,549      1,092   2,147   17,435
 Port buffers                    1,069      3,484   2,201   9,961
-Planned placed cells            35,940     22,582  23,674  190,016
+Planned placed cells            35,940     22,582  23,084  189,426
 =============================== ========== ======= ======= ========
 
 The slice column counts the port group four times. The kinds are there for
