@@ -154,9 +154,16 @@ checks passed:
   1.30%, power 214.4 mW;
 - mutants 90% (27 of 30) and control 100%. The survivors are 22 and 25 of
   revision A's draw and a new one, 6: ``top_reset_n`` taken as 1 in the
-  reset of the slot sequencer's ``plane_setup``, which revision A's bench
-  catches. No stress run or proof has taken it, and it stays a listed
-  weakness of revision B's bench.
+  reset of the slot sequencer's ``plane_setup``. Revision A's run proved the
+  same change equivalent; in revision B the proof stopped at its time limit
+  without an answer and the bench
+  did not tell it apart. For planes 1 to 3 the change is harmless, since
+  the value loaded in reset equals the reset value. For plane 0 it would
+  drop the setup strobe of the first cycle after reset, and revision B's
+  priority register of plane 0 would then run one toggle behind for good;
+  the bench's conflicts should show that, and did not. Which bit the change
+  hits was not read, so the survivor is open: no better test or proof has
+  settled it.
 
 The project's scripts on revision B, in the same run:
 
@@ -234,8 +241,9 @@ What failed or went unchecked
 - Both revisions stay OPEN: the planes' outline goal and utilization and the
   slice's outline goal are listed misses (floorplan notes), and each top's
   levels check reads the planes as OPEN.
-- Revision B's slice keeps a mutant survivor (6) that revision A's bench
-  catches; no better test has been written for it yet.
+- Revision B's slice keeps a mutant survivor (6) that revision A's run
+  proved equivalent and revision B's run could not decide; no better test
+  or proof has settled it yet.
 - The path from the new priority registers is judged inside the planes'
   sign-off run, with every other path of revision B's planes. Its own slack
   was measured only by a query of its own on an earlier trial of the ECO
