@@ -398,8 +398,8 @@ Not covered, so the chip team knows:
 - eleven mutant survivors across the three levels' draws. Each agreed with
   the slice at every port in every cycle of the stress runs of the mutant
   survivors record, but none of them is proved equivalent, and revision B's
-  draws leave four in the planes and one at the top that no stress run has
-  taken (release record);
+  draws leave four in the planes, which no stress run has taken, and one at
+  the top that is equivalent by reasoning only (release record);
 - every M9 strap of VDD and VSS in ``swf_slice.lef`` (57 of each) runs from
   y = -0.009 um to 401.769 um, so it reaches 9 nm below the die's south edge
   (``SIZE 492.024 BY 401.976``). The top's DEF draws the straps the same way

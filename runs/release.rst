@@ -156,14 +156,16 @@ checks passed:
   revision A's draw and a new one, 6: ``top_reset_n`` taken as 1 in the
   reset of the slot sequencer's ``plane_setup``. Revision A's run proved the
   same change equivalent; in revision B the proof stopped at its time limit
-  without an answer and the bench
-  did not tell it apart. For planes 1 to 3 the change is harmless, since
-  the value loaded in reset equals the reset value. For plane 0 it would
-  drop the setup strobe of the first cycle after reset, and revision B's
-  priority register of plane 0 would then run one toggle behind for good;
-  the bench's conflicts should show that, and did not. Which bit the change
-  hits was not read, so the survivor is open: no better test or proof has
-  settled it.
+  without an answer and the bench did not tell it apart. Sign-off's mutated
+  netlist of this run gates its select bit into the register that loads
+  ``slot_cycle_next == 6``, which is ``plane_setup[3]``. By reasoning the
+  change is then equivalent: in reset the counter holds 0, so the register
+  loads 0, its reset value; and a pulse loaded in the first cycle of reset,
+  from the count the reset caught, reaches the planes in a cycle in which
+  their own reset, released and asserted in the same cycles as the
+  sequencer's, holds the priority registers. Every other reader of the
+  strobe is as in revision A, whose proof covered it. No proof of revision B
+  confirms this, and no test can catch an equivalent change.
 
 The project's scripts on revision B, in the same run:
 
@@ -241,9 +243,9 @@ What failed or went unchecked
 - Both revisions stay OPEN: the planes' outline goal and utilization and the
   slice's outline goal are listed misses (floorplan notes), and each top's
   levels check reads the planes as OPEN.
-- Revision B's slice keeps a mutant survivor (6) that revision A's run
-  proved equivalent and revision B's run could not decide; no better test
-  or proof has settled it yet.
+- Revision B's slice keeps a mutant survivor (6), on ``plane_setup[3]``,
+  that revision A's run proved equivalent and revision B's proof could not
+  decide; it is equivalent by the reasoning above, which nothing proves.
 - The path from the new priority registers is judged inside the planes'
   sign-off run, with every other path of revision B's planes. Its own slack
   was measured only by a query of its own on an earlier trial of the ECO
