@@ -96,8 +96,8 @@ B        func   6,793        +37.3 ps    +11.0 ps
 B        shift  6,795        +535.2 ps   +11.0 ps
 ======== ====== ============ =========== ==========
 
-The two revisions read the same, since the session times the top against
-the partitions' views and revision B's planes keep their boundary timing.
+The two revisions read the same: the worst paths of both modes lie outside
+the planes.
 
 ``make handoff-cases`` runs these checks on their bad inputs in
 ``tests/cases`` and passes only when each fails as it must.
@@ -127,11 +127,12 @@ B        shift  FF     +770.4 ps  +11.0 ps   \-                 \-
 All 39 items of ``make handoff-timing-A`` and of ``-B`` passed, and every
 driver had its parasitics (24 output pins in revision A and 63 in revision B
 drive no net or a net without loads). The forward half keeps 419.6 ps at SS,
-which is more than the 200 ps that revision B spends there. These figures rest on the layout's own extraction, and the
-port budgets count from the top's reference register as the standalone SDC
-gives it. The worst hold at FF (+11.0 ps) runs along a top scan chain
-between two of the payload stage's registers, and the worst setup at SS from
-a slot phase register of port group 2 into the top's port status. Sign-off's own flat timing, on its own
+which is more than the 200 ps that revision B spends there. These figures
+rest on the layout's own extraction, and the port budgets count from the
+top's reference register as the standalone SDC gives it. The worst hold at
+FF (+11.0 ps) runs along a top scan chain between two of the payload stage's
+registers, and the worst setup at SS from a slot phase register of port
+group 2 into the top's port status. Sign-off's own flat timing, on its own
 extraction, is in the release record.
 
 Clocks and latencies
@@ -178,9 +179,9 @@ The early figures of the port group and of the slice's ``clk`` are those of
 the SRAM clock pins, which are clocked ahead of the registers that write
 them.
 
-The same flat timing (``make handoff-timing-A``, commit f7ca2dd) puts the 5,360 port
-registers of the four port groups at these clock arrivals, early and late
-with the derates:
+The same flat timing (``make handoff-timing-A``, commit f7ca2dd) puts the
+5,360 port registers of the four port groups at these clock arrivals, early
+and late with the derates:
 
 ====== ====== ======== ================ =================== ===================
 Corner Edge   Mean     Range            Port groups 0 and 1 Port groups 2 and 3
@@ -215,9 +216,9 @@ one nearest the top's mean at SS, TT and FF (the table above). In the
 standalone SDCs of the hand-off of commit f7ca2dd this register is the
 ``-reference_pin`` of each delay, the same in both modes
 (``u_payload_stage.dispatch_data_out[1707]$_DFF_P_/CLK`` for ``clk``,
-``g_ring[0].u_ring_node.frame_out_data[16]$_SDFF_PP0_/CLK`` for ``ring_clk``). Measured
-from the clock pin, an input may therefore arrive about 400 + 356 = 756 ps
-after the edge at SS. All inputs are driven by a ``BUFx2_ASAP7_75t_R``, all
+``g_ring[0].u_ring_node.frame_out_data[16]$_SDFF_PP0_/CLK`` for
+``ring_clk``). Measured from the clock pin, an input may therefore arrive
+about 400 + 356 = 756 ps after the edge at SS. All inputs are driven by a ``BUFx2_ASAP7_75t_R``, all
 outputs see 4 fF, and the clock uncertainty is 30 ps for setup and 8 ps for
 hold.
 
@@ -290,8 +291,8 @@ odd number of flops.
 The chain lengths below are the stitching's own counts in the final layouts
 of commit f7ca2dd (``scan_chains.txt`` of each level, from the layout
 targets that ``make handoff-A`` builds on), and the scan shift runs of the
-release run shifted a pattern through each of them. Revision B adds one flop to each
-planes chain and so to each of chains 16 to 19.
+release run shifted a pattern through each of them. Revision B adds one flop
+to each planes chain and so to each of chains 16 to 19.
 
 =========== ============================================ ============= =============
 Chains      Contents                                     Revision A    Revision B
