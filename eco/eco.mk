@@ -165,15 +165,30 @@ REVB_FLAT_INPUTS = $(foreach level,swf_port_group swf_slice,--netlist $(level)=$
 
 flat-timing-revb: $(REVB_FLAT)/netlists/swf_port_group.v $(REVB_FLAT)/netlists/swf_slice.v $(REVB_PLANES)/final.v \
 	  $(REVB_PLANES)/final.spef
-	$(FLAT_TIMING) --out $(REVB_FLAT) --reserve-ps 0 $(REVB_FLAT_INPUTS)
+	$(FLAT_TIMING) --out $(REVB_FLAT) --reserve-ps 0 --priority-registers 4 $(REVB_FLAT_INPUTS)
 
-# Within make signoff it follows revision B's sign-off runs.
-signoff: flat-timing-revb
+# The same on sign-off's own netlists and extraction of each level's run.
+REVB_FLAT_SIGNOFF := $(REVB)/flat_timing_signoff
+revb_signoff_run_swf_port_group := $(SIGNOFF_OUT)/swf_port_group
+revb_signoff_run_swf_planes := $(REVB_SIGNOFF)/swf_planes
+revb_signoff_run_swf_slice := $(REVB_SIGNOFF)/swf_slice
+revb_layout_swf_port_group := $(REVB_BASE)/swf_port_group/final.def
+revb_layout_swf_planes := $(REVB_PLANES)/final.def
+revb_layout_swf_slice := $(REVB_BASE)/swf_slice/final.def
+
+flat-timing-revb-signoff:
+	$(FLAT_TIMING) --out $(REVB_FLAT_SIGNOFF) --reserve-ps 0 --priority-registers 4 \
+	  $(foreach level,$(LEVELS),--netlist $(level)=$(revb_signoff_run_$(level))/layout/final.v \
+	    --parasitics "$(level)=$(revb_signoff_run_$(level))/parasitics/{corner}.spef" \
+	    --layout $(level)=$(revb_layout_$(level)) --report $(level)=$(revb_signoff_run_$(level))/report.json)
+
+# Within make signoff both follow revision B's sign-off runs.
+signoff: flat-timing-revb flat-timing-revb-signoff
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-flat-timing-revb: signoff-revb-slice
+flat-timing-revb flat-timing-revb-signoff: signoff-revb-slice
 endif
 
-.PHONY: flat-timing-revb
+.PHONY: flat-timing-revb flat-timing-revb-signoff
 
 # SCAN SHIFT AND FOUR-STATE RUNS
 # Every chain of the revision-B planes, and of the slice through them, shifts

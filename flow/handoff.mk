@@ -150,6 +150,25 @@ $(HANDOFF)/$(1)/swf_slice_$(2).sdc: $(HANDOFF_WORK)/$(1)/sdc/swf_slice_$(2).valu
 	mv $$@.new $$@
 endef
 
+# SHAPES INSIDE THE DIE
+# No shape of a level's abstract, DEF or GDS may stand outside its die, where
+# an abutting block or the chip's rule check would meet it. The DEF is read
+# with the kit's LEFs and, at the top, the revision's partition abstracts; the
+# GDS is held to the DEF's die. $(1) revision
+handoff_die_shapes_lefs = $(GDS_LEFS) $(if $(filter swf_slice,$(2)),$(foreach level,$(PARTITION_LEVELS),$(HANDOFF)/$(1)/$(level).lef))
+die_shapes_check = $(PYTHON) flow/die_shapes.py $(2) --abstract $(3).lef --def $(3).def \
+  $(foreach lef,$(call handoff_die_shapes_lefs,$(1),$(2)),--lef $(lef)) --gds $(3).gds
+
+define handoff_die_shapes
+$(HANDOFF_WORK)/$(1)/die_shapes.txt: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(1)/$(level),.lef .def .gds)) \
+	  flow/die_shapes.py
+	mkdir -p $$(@D)
+	status=0; { $(foreach level,$(HANDOFF_LEVELS),$(call die_shapes_check,$(1),$(level),$(HANDOFF)/$(1)/$(level)) || status=1;) } \
+	  > $$@.new 2>&1; cat $$@.new; test $$$$status = 0
+	mv $$@.new $$@
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_die_shapes,$(revision))))
+
 # REVISION FOLDERS
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(1)/$(level),.gds .def .odb .lef .v _pins.csv \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))) \
@@ -166,7 +185,7 @@ $(HANDOFF)/$(1)/integration.rst: doc/integration.rst
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/SHA256SUMS: $(call HANDOFF_FILES,$(1)) $(HANDOFF_WORK)/$(1)/arcs.txt
+$(HANDOFF)/$(1)/SHA256SUMS: $(call HANDOFF_FILES,$(1)) $(HANDOFF_WORK)/$(1)/arcs.txt $(HANDOFF_WORK)/$(1)/die_shapes.txt
 	cd $(HANDOFF)/$(1) && sha256sum $(notdir $(call HANDOFF_FILES,$(1))) > SHA256SUMS
 
 handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS
@@ -205,7 +224,8 @@ check-pin-orders: $(addprefix check-pin-orders-,$(HANDOFF_REVISIONS))
 # Each hand-off check fails on its case in tests/cases, on revision A's files.
 handoff-cases: CASES := $(HANDOFF_WORK)/cases
 handoff-cases: $(handoff_layout_A_swf_port_group)/final.def $(HANDOFF_WORK)/A/sdc/swf_slice_func.values \
-	  $(HANDOFF)/A/swf_slice_func.sdc $(HANDOFF_WORK)/A/arcs.txt
+	  $(HANDOFF)/A/swf_slice_func.sdc $(HANDOFF_WORK)/A/arcs.txt $(HANDOFF_WORK)/A/die_shapes.txt \
+	  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/A/$(level).v $(HANDOFF)/A/$(level)_SS.spef)
 	mkdir -p $(CASES)
 	sed -f tests/cases/handoff_pin_orders_swapped.sed $< > $(CASES)/handoff_pin_orders_swapped.def
 	$(call expect_failure,$(PYTHON) flow/pin_orders.py swf_port_group $(CASES)/handoff_pin_orders_swapped.def \
@@ -227,6 +247,17 @@ handoff-cases: $(handoff_layout_A_swf_port_group)/final.def $(HANDOFF_WORK)/A/sd
 	  ARCS_CLOCKS="clk ring_clk" ARCS_CLOCK_OF="$(HANDOFF_CLOCK_OF)" ARCS_ASYNCHRONOUS="$(HANDOFF_ASYNCHRONOUS)" \
 	  ARCS_SUMMARY=$(CASES)/arcs/summary.tsv $(ROUTER) -exit -no_init flow/handoff_arcs.tcl,handoff_arcs_lost_setup,\
 	  handoff_arcs/swf_slice_SS)
+	$(call expect_failure,$(FLAT_TIMING) --out $(CASES)/flat_timing_priority --jobs 1 --sdc "$(HANDOFF)/A/{top}_{mode}.sdc" \
+	  $(shell cat tests/cases/flat_timing_priority_on_revision_a.args) \
+	  $(foreach level,$(HANDOFF_LEVELS),--netlist $(level)=$(HANDOFF)/A/$(level).v \
+	    --parasitics "$(level)=$(HANDOFF)/A/$(level)_{corner}.spef"),flat_timing_priority_on_revision_a,flat_timing/func/SS/priority_path)
+	mkdir -p $(CASES)/die_shapes
+	sed -f tests/cases/handoff_die_shapes_small_size.sed $(HANDOFF)/A/swf_port_group.lef > $(CASES)/die_shapes/small_size.lef
+	$(call expect_failure,$(PYTHON) flow/die_shapes.py swf_port_group --abstract $(CASES)/die_shapes/small_size.lef,\
+	  handoff_die_shapes_small_size,die_shapes/swf_port_group/lef)
+	sed -f tests/cases/handoff_die_shapes_moved_die.sed $(HANDOFF)/A/swf_port_group.def > $(CASES)/die_shapes/moved_die.def
+	$(call expect_failure,$(PYTHON) flow/die_shapes.py swf_port_group --def $(CASES)/die_shapes/moved_die.def \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)),handoff_die_shapes_moved_die,die_shapes/swf_port_group/def)
 
 .PHONY: handoff pin-orders check-pin-orders handoff-cases $(addprefix handoff-,$(HANDOFF_REVISIONS)) \
   $(addprefix check-pin-orders-,$(HANDOFF_REVISIONS))
@@ -234,11 +265,13 @@ handoff-cases: $(handoff_layout_A_swf_port_group)/final.def $(HANDOFF_WORK)/A/sd
 # FLAT TIMING OF THE HAND-OFF
 # The handed-over netlists, parasitics and standalone SDCs, read as the
 # integration notes say, time the slice flat, with the dispatch loop's slack
-# of the revision.
+# of the revision and, in revision B, the slack from its priority registers.
+handoff_flat_options_B := --priority-registers 4
+
 define handoff_flat
 handoff-timing-$(1): $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(1)/$(level).v $(HANDOFF)/$(1)/$(level)_SS.spef) \
 	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/swf_slice_$(mode).sdc)
-	$(FLAT_TIMING) --out $(HANDOFF_WORK)/$(1)/flat_timing --jobs 1 --sdc "$(HANDOFF)/$(1)/{top}_{mode}.sdc" \
+	$(FLAT_TIMING) --out $(HANDOFF_WORK)/$(1)/flat_timing --jobs 1 --sdc "$(HANDOFF)/$(1)/{top}_{mode}.sdc" $(handoff_flat_options_$(1)) \
 	  $(foreach level,$(HANDOFF_LEVELS),--netlist $(level)=$(HANDOFF)/$(1)/$(level).v \
 	    --parasitics "$(level)=$(HANDOFF)/$(1)/$(level)_{corner}.spef")
 endef

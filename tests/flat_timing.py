@@ -71,6 +71,8 @@ def main():
     parser.add_argument("--reserve-ps", type=float, default=200.0,
                         help="slack that the forward half of the loop keeps for the next revision at the slow corner")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--priority-registers", type=int, default=0,
+                        help="priority registers that the planes must hold, whose paths are judged apart")
     parser.add_argument("--pending")
     arguments = parser.parse_args()
 
@@ -205,6 +207,18 @@ def main():
             report.item(f"{name}/loop_{half}", setup >= need and hold >= 0.0,
                         f"setup slack {setup:.1f} ps{what}, hold slack {hold:.1f} ps, "
                         f"worst {' -> '.join(figures[f'loop_{half}_setup_ps'][1:])}")
+        if arguments.priority_registers:
+            count = number(figures, "priority_registers")
+            setup = number(figures, "priority_setup_ps")
+            hold = number(figures, "priority_hold_ps")
+            if count != arguments.priority_registers or setup is None or hold is None:
+                report.item(f"{name}/priority_path", False, f"the session found {count} priority registers, not "
+                            f"{arguments.priority_registers}, or no path from them, log {log}", may_pend=False)
+            else:
+                table.append((mode, corner, "priority", setup, hold, figures["priority_setup_ps"][1:]))
+                report.item(f"{name}/priority_path", setup >= 0.0 and hold >= 0.0,
+                            f"{count:.0f} registers, setup slack {setup:.1f} ps, hold slack {hold:.1f} ps, "
+                            f"worst {' -> '.join(figures['priority_setup_ps'][1:])}")
         registers = number(figures, "port_registers")
         report.item(f"{name}/port_clocks", bool(registers), f"{registers:.0f} port registers with their clock arrival",
                     may_pend=False)

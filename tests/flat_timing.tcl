@@ -158,6 +158,23 @@ foreach {half from to} [list forward $attempt_clock $plane_data backward $plane_
     > $out/loop_$half.rpt
 }
 
+# PRIORITY REGISTERS
+# Revision B adds one register a plane, which every element of its plane
+# reads. Revision A has none, and reports a count of 0.
+set priority_clock [register_pins clock_pins {u_planes/*priority_lower*/CLK}]
+figure priority_registers [llength $priority_clock]
+if {[llength $priority_clock]} {
+  foreach {side name} {max setup min hold} {
+    set found [worst $side -from $priority_clock]
+    if {$found eq ""} {
+      error "no path from the priority registers was found for $name"
+    }
+    figure priority_${name}_ps {*}$found
+  }
+  report_checks -path_delay max -from $priority_clock -format full_clock -digits 1 -fields {fanout input_pin} \
+    > $out/priority.rpt
+}
+
 # CLOCK ARRIVAL AT THE PORT REGISTERS
 # Registers that the slice's cell ports reach, or that drive them, with the
 # early and late arrival of the rising clock edge at each.
