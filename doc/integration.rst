@@ -82,7 +82,10 @@ File                                   Contents
 - each SDC is read back in a session on the layout, which must hold exactly
   the constraints and give exactly the slack that the level's own SDC gives
   (table below);
-- each pin order must equal its committed copy.
+- each pin order must equal its committed copy;
+- every shape of each level's LEF, DEF and GDS must lie inside that level's
+  die (``flow/die_shapes.py``). The top's rows start one row height inside
+  its die, so that its rails, power grid and cell wells stay inside it.
 
 The standalone SDCs of the hand-off of commit f7ca2dd (``make handoff``)
 read back as follows, worst slack over SS, TT and FF:
@@ -401,12 +404,6 @@ Not covered, so the chip team knows:
   survivors record, but none of them is proved equivalent, and revision B's
   draws leave four in the planes, which no stress run has taken, and one at
   the top that is equivalent by reasoning only (release record);
-- every M9 strap of VDD and VSS in ``swf_slice.lef`` (57 of each) runs from
-  y = -0.009 um to 401.769 um, so it reaches 9 nm below the die's south edge
-  (``SIZE 492.024 BY 401.976``). The top's DEF draws the straps the same way
-  (from -9 to 401769 database units), and the LEF's obstructions on M1 to M9
-  start 23 nm below the edge (y = -0.023 um). A block that abuts the slice's
-  south edge must leave room for them;
 - the SRAMs have no layout and a typical view only (Hand-off views);
 - sign-off runs DRC on sampled windows of each die, not on all of it, and
   reports how many. The counts of the release run are in the release record.
