@@ -283,6 +283,161 @@ wires, so the target is out by a factor of 4.4 in height. This follows from
 the bisection of 16 ports and the wire count of a link, and no placement, pin
 order or layer choice inside the band can change it.
 
+Lower bound of the slice outline
+================================
+
+The band bound above holds for the present arrangement. Here we ask whether
+another arrangement of the five partitions could give a smaller slice. The
+figures below are a bound derived by calculation from the design's own
+numbers (the partition outlines and pin counts, the wire counts of the RTL
+and the track densities of the band bound). No layout was built or run for
+this section.
+
+Rules
+-----
+
+An arrangement must keep these rules of the requirements and the
+specification:
+
+- The four port groups are copies of one layout, placed as R0, MY, MX and
+  R180.
+- Slice ports 0 to 7 are on the north edge and 8 to 15 on the south edge,
+  each from west to east. Clocks, resets, ring and scan are on the west edge.
+- Channels between partitions are at most 10 um (9.96 um here).
+- The outline is about 1.2 to 1. The targets check (``make check-targets``)
+  takes this as 1.1 to 1.3, wider than high.
+
+None of the four orientations turns a port group, so every copy is 238.056 um
+wide and 150.024 um high, with its 536 cell pins on the edge that faces north
+or south and its 1,164 link pins on the opposite edge. The slice port budgets
+of the specification leave 50 ps for the top's wire and port buffer, because
+each copy's cell edge lies on the die edge. The R0 and MY copies therefore
+stand in a row along the north edge and the MX and R180 copies in a row along
+the south edge, their link edges face the middle of the die, and the planes
+lie between the rows.
+
+Cuts of the planes
+------------------
+
+Two cuts of the 16 ports bound the planes whatever their shape, since each
+port's links enter and leave on its own side:
+
+- The vertical cut separates the west ports (0 to 3 and 8 to 11) from the
+  east ports. The last stage crosses it with at least 35 wires a link, 2,240
+  in all, on M2, M4 and M6 at 40.7 tracks per um at the router's share (band
+  bound above). The planes must be at least 55.0 um high.
+- The horizontal cut separates the north ports from the south ports. Stage 2
+  crosses it, because each of its elements pairs the north and south port of
+  one column. A link there carries at least 36 wires (33 payload bits, the
+  activity bit, destination bit 2 for the last stage and the result), 2,304
+  in all. They run on M3 and M5, which have 27.8 and 20.8 tracks per um in the
+  track file, or about 35 in all with the M5 straps and the router's 0.25
+  adjustment taken off. The planes must be at least 65.8 um wide.
+- The planes have 2,328 link pins facing each row of port groups and 16
+  control pins. At every second track (0.096 um), the closest that the top's
+  own pins stand, one row's link pins take 223.5 um of edge, and all 4,672
+  pins take 448.5 um of perimeter even when spread over all four edges.
+
+In the band the horizontal cut and the pins have 486 um, so only the height
+binds.
+
+Arrangements
+------------
+
+With the present port groups the slice is 492.024 um wide (two port groups,
+one channel and the east and west margins). Without the planes it is
+329.952 um high (two port groups, two channels and the north and south
+margins). The table gives the smallest planes outline that the cuts and pins
+allow and the slice outline that follows, not rounded to rows or tracks.
+
+==== =========================== =================== ============= ========== ====== ========================
+Case Arrangement                 Planes (um)         Slice (um)    Area (um2) Aspect Rule broken
+==== =========================== =================== ============= ========== ====== ========================
+a    present, band alone         486.1 x 55.0        492.0 x 385.0 189,400    1.28   none
+a    present, channels help      486.1 x 45.3        492.0 x 375.3 184,600    1.31   outline
+a    present, outline held       486.1 x 48.5        492.0 x 378.5 186,200    1.30   none
+b    compact planes block        223.5 x 55.0        492.0 x 385.0 189,400    1.28   channels
+c    pinwheel                    at most 78.1 x 78.1 404.0 x 408.0 164,800    0.99   orientation, port edges,
+                                                                                     outline, link pins
+d    four in a row               982.1 x 56.6        988.1 x 226.6 223,900    4.36   outline, port edges
+e    planes between the columns  65.8 x 310.0        567.8 x 320.0 181,700    1.77   outline, link wires
+f    four in a column            238.1 x 55.0        244.0 x 705.0 172,000    0.35   outline, port edges
+==== =========================== =================== ============= ========== ====== ========================
+
+- In case a, with the band alone carrying the 2,240 wires, it is at least
+  55.0 um high and the slice 189,400 um2. In the release layout the top's
+  channels carry 396 of them (the twelve crossed delivery links), and the
+  record of the planes band with links crossed in the top found the channels
+  full at that. The band could then be 45.3 um, but the slice would be 1.31
+  to 1. The outline rule holds it at 378.480 um high (1.30 to 1), a band of
+  48.528 um and 186,221 um2.
+- In case b, a compact block takes both cuts inside it. The cuts alone allow
+  65.8 x 55.0 um (3,600 um2 for the planes' 2,648 um2 of cells), and a row's
+  link pins on each of its north and south edges make it 223.5 x 55.0 um.
+  The rows of port groups still stand apart by its height and two channels,
+  so the slice is as high as in case a and no smaller. Beside the block the
+  north and south copies face each other across 75.0 um.
+- In case c, a pinwheel needs two of the copies turned by a quarter, since
+  each copy's long side abuts the next copy's short side. The turned copies
+  would bring their ports out on the west and east edges. With 9.96 um
+  channels the copies enclose a square of 98.0 um, which leaves the planes at
+  most 78.1 x 78.1 um. That meets both cuts, but its 312 um of perimeter
+  would hold the 4,672 pins only 0.067 um apart. Also, 150 um of each copy's
+  link edge faces the next copy, so about 730 of its 1,164 link wires would
+  run along a 9.96 um channel that offers about 420 tracks.
+- In case d, four copies side by side with the band under them must all be
+  R0 or MY, which puts ports 8 to 15 on the north edge. The vertical cut then
+  separates ports 0 to 7 from 8 to 15 and is crossed by stage 2, so the band
+  needs 56.6 um for 2,304 wires.
+- In case e, the planes stand in the vertical channel between the west and
+  east pairs. They are 310 um high and at least 65.8 um wide for the
+  north-south cut. The link edges face the horizontal channel, so each pair's
+  2,328 link wires would run along it to the planes against about 420 tracks.
+- In case f, four copies in a column leave the two middle copies without a
+  die edge for their ports.
+
+Against the goal
+----------------
+
+The slice's outline goal of 170,000 um2 is about the die that port groups at
+56% and a band at 54% (12.4 um) give. At 492.024 um wide it allows 345.5 um of
+height, a band of 15.6 um, and the outline would be 1.42 to 1, outside the
+outline rule. The band, both channels and both edge margins would then offer
+45.5 um of height across the die's vertical midline for the 2,240 planes
+wires and the top's own 210 to 290 crossing nets. That is 54 to 56 tracks
+per um, against 40.7 at the router's share and 57.0 with every track filled.
+The channels hold the payload registers and have twice the band's strap
+density, so even the last figure is generous. Over the port groups the top
+routes signals only on M7, which runs north and south, so no wire crosses
+the midline there.
+
+A narrower port group of the same area (35,714 um2) makes the slice narrower
+and the band smaller. With the band at 45.3 um and the outline at 1.1 to 1,
+the best is a group of about 216 x 166 um and a slice of 447.2 x 406.5 um,
+181,800 um2. The goal would need a group of about 208 x 171 um and a band of
+at most 20.2 um, while with every track of the band filled and the channels'
+396 wires the band is still at least 32.4 um. We did not check such a group
+against its SRAM columns and pin orders.
+
+We also did not count wires that the top could take around a port group, up
+a vertical channel or over a port group on M7 into an edge margin, and back.
+Each takes two tracks of a 9.96 um vertical channel, where the ring, status
+and slot logic stand, or about 300 um of M7 and a margin track beside the
+port buffers. Even 400 such wires would leave the band near 35 um, and the
+outline rule would still hold the slice at 186,221 um2 with the present port
+groups.
+
+The smallest slice under these rules is therefore the present arrangement at
+492.024 x 378.480 um, 186,221 um2 at 1.30 to 1, with a band of 48.5 um and
+the top's channels carrying 396 of the midline wires as they do now. That
+is 9.5% over the 170,000 um2 goal and 5.8% under the release die of
+197,782 um2. It is set by the west-east cut of the planes, whose 2,240 wires
+keep the band at 45.3 um or more, and then by the outline rule. The bound is
+not a routed result. The routed bands reach 60 um with 5.5 ps of planes
+setup left, and the band at 54 um missed setup by 8.2 ps (planes band
+records). Only the pinwheel comes under the goal, and it breaks the
+orientation, port edge and outline rules.
+
 Top
 ===
 
