@@ -971,6 +971,17 @@ module swf_slice_tb;
     drive_rst_n = 1;
   endtask
 
+  // The core takes a reset four cycles after rst_n is sampled low, so rst_n
+  // falls four cycles ahead of cycle t.
+  task automatic core_reset_at(int t, int low_cycles);
+    do begin
+      @(posedge clk);
+    end while (model.in_reset || model.slot_cycle != (t + SLOT - 4) % SLOT);
+    drive_rst_n = 0;
+    repeat (low_cycles) @(posedge clk);
+    drive_rst_n = 1;
+  endtask
+
   task automatic wait_out_of_reset();
     while (!model.known() || model.in_reset || previous_in_reset) begin
       @(posedge clk);
@@ -1075,6 +1086,17 @@ module swf_slice_tb;
     cycles(400);
     core_reset(1);
     wait_out_of_reset();
+
+    // One-cycle resets taken by the core in every cycle of the slot, each
+    // followed by a hot spot, so that every plane decides a conflict in
+    // every slot. A strobe that such a reset left set would shift a plane's
+    // priority or route against the model.
+    for (int t = 0; t < SLOT; t++) begin
+      traffic(100, 100, t % PORTS);
+      core_reset_at(t, 1);
+      wait_out_of_reset();
+      cycles(4 * SLOT);
+    end
     traffic(100, 90);
     cycles(300);
 
