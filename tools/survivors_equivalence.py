@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--budget", type=int, default=1800)
+    parser.add_argument("--memory", type=int, help="the checker's memory budget in GB")
     parser.add_argument("sources", nargs="+", help="the RTL files, relative to each rtl/ folder's parent")
     arguments = parser.parse_args()
 
@@ -82,6 +83,8 @@ def main():
             budget=arguments.budget,
             threads=arguments.threads,
         ))
+        if arguments.memory:
+            handle.write(f"budget_rss_gb: {arguments.memory}\n")
 
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder)
     verdicts = {0: "equivalent", 1: "not equivalent"}
