@@ -11,13 +11,30 @@ SURVIVORS_CPUS ?=
 SURVIVORS = python3 tests/survivors.py --simulate "$(SURVIVOR_STRESS)" --cycles $(SURVIVORS_CYCLES) \
   --runs $(SURVIVORS_RUNS) $(if $(SURVIVORS_CPUS),--cpus $(SURVIVORS_CPUS))
 
+# Revision B's cases are patches of the revision-B RTL, which both copies
+# take from revision A's sources with the ECO's patches applied.
+SURVIVORS_REVB_PATCHES := $(sort $(wildcard eco/revision_b_*.patch))
+SURVIVORS_REVB = $(SURVIVORS) $(addprefix --revision-patch ,$(SURVIVORS_REVB_PATCHES))
+
 survivors:
-	$(SURVIVORS) --cases tests/cases/survivors/survivors.txt --out $(SURVIVORS_BUILD)/stress
+	status=0; \
+	$(SURVIVORS) --cases tests/cases/survivors/survivors.txt --out $(SURVIVORS_BUILD)/stress || status=1; \
+	$(SURVIVORS_REVB) --cases tests/cases/survivors/survivors_revb.txt --out $(SURVIVORS_BUILD)/stress_revb || status=1; \
+	exit $$status
 
 survivors-cases:
-	$(SURVIVORS) --cases tests/cases/survivors/killed.txt --out $(SURVIVORS_BUILD)/cases
+	status=0; \
+	$(SURVIVORS) --cases tests/cases/survivors/killed.txt --out $(SURVIVORS_BUILD)/cases || status=1; \
+	$(SURVIVORS_REVB) --cases tests/cases/survivors/killed_revb.txt --out $(SURVIVORS_BUILD)/cases_revb || status=1; \
+	exit $$status
 
-.PHONY: survivors survivors-cases
+survivors-revb:
+	$(SURVIVORS_REVB) --cases tests/cases/survivors/survivors_revb.txt --out $(SURVIVORS_BUILD)/stress_revb
+
+survivors-revb-cases:
+	$(SURVIVORS_REVB) --cases tests/cases/survivors/killed_revb.txt --out $(SURVIVORS_BUILD)/cases_revb
+
+.PHONY: survivors survivors-cases survivors-revb survivors-revb-cases
 
 # PROOFS
 # The equivalence checker compares the slice with the mutant copy from the
@@ -33,7 +50,16 @@ survivors-proof:
 survivors-proof-cases:
 	$(SURVIVORS_PROVE) --cases tests/cases/survivors/killed.txt --only $(SURVIVORS_PROOF_BAD_CASES) --out $(SURVIVORS_BUILD)/proof_cases
 
-.PHONY: survivors-proof survivors-proof-cases
+# Revision B's top survivor 6 differs in the stress runs, so its proof
+# passes only when the checker names a difference.
+SURVIVORS_REVB_PROOF_MEMORY_GB ?= 6
+SURVIVORS_REVB_PROVE = python3 tests/survivors.py --prove "$(SURVIVOR_EQUIVALENCE) --memory $(SURVIVORS_REVB_PROOF_MEMORY_GB)" \
+  $(addprefix --revision-patch ,$(SURVIVORS_REVB_PATCHES))
+
+survivors-revb-top-6:
+	$(SURVIVORS_REVB_PROVE) --cases tests/cases/survivors/killed_revb.txt --only top_revb_6 --out $(SURVIVORS_BUILD)/proof_revb_top_6
+
+.PHONY: survivors-proof survivors-proof-cases survivors-revb-top-6
 
 # FOUR-STATE START
 survivors-four-state:

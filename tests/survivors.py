@@ -65,6 +65,34 @@ def build_copy(name, folder, files, rename=True):
     return copies
 
 
+def under(root, paths):
+    return list(paths) if root == "." else [os.path.join(root, path) for path in paths]
+
+
+def build_revision(folder, patches, files):
+    # REVISION COPY
+    # Every folder that the slice's files or the patches name is copied afresh
+    # and each patch applied to the copy, as the ECO's make rules do, so that
+    # the committed sources stay those of revision A.
+    shutil.rmtree(folder, ignore_errors=True)
+    named = set(files)
+    for patch in patches:
+        with open(patch) as handle:
+            named.update(re.findall(r"^\+\+\+ b/(\S+)", handle.read(), re.M))
+    for top in sorted(set(path.split("/")[0] for path in named)):
+        shutil.copytree(top, os.path.join(folder, top))
+    for patch in patches:
+        result = subprocess.run(["patch", "-p1", "--batch", "--fuzz=0", "--no-backup-if-mismatch", "-d", folder,
+                                 "-i", os.path.abspath(patch)], capture_output=True, text=True)
+        if result.returncode != 0:
+            sys.exit(f"survivors: {patch} does not apply:\n{result.stdout}{result.stderr}")
+    changed = [source for source in files if open(os.path.join(folder, source)).read() != open(source).read()]
+    if not changed:
+        sys.exit(f"survivors: {', '.join(patches)} change no file of the slice")
+    print(f"survivors: the reference in {folder} is patched in {', '.join(changed)}", flush=True)
+    return os.path.abspath(folder)
+
+
 def write_probe(name, folder):
     # PROBE
     # A case may name registers of the slice in NAME.probe, and each one's
@@ -114,7 +142,7 @@ def judge(log, cycles):
     return passed, differs, figures, note
 
 
-def prove(arguments, cases, files):
+def prove(arguments, cases, files, root):
     # PROOFS
     # Only exit 0 of the checker is a proof and only exit 1 a difference, so
     # no answer, a time-out or a refused input fails every case.
@@ -122,9 +150,9 @@ def prove(arguments, cases, files):
     print(f"{'case':<24} {'expect':<8} {'result':<14} {'seconds':>8}")
     for name, expect, starts in cases:
         folder = os.path.join(arguments.out, name)
-        build_copy(name, folder, files, rename=False)
+        build_copy(name, folder, under(root, files), rename=False)
         command = arguments.prove.split() + ["--folder", os.path.join(folder, "proof"), "--top", "swf_slice",
-                                             "--original", ".", "--mutant", folder] + files
+                                             "--original", root, "--mutant", folder] + files
         began = time.time()
         with open(os.path.join(folder, "proof.log"), "w") as log:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
@@ -156,6 +184,8 @@ def main():
                         help="SEED:START pairs, with commas between them")
     parser.add_argument("--cycles", type=int, default=1000000)
     parser.add_argument("--cpus", default="", help="CPUs to pin runs to, one run on each at a time")
+    parser.add_argument("--revision-patch", action="append", default=[],
+                        help="a patch of the revision under test, applied to both copies before the case's own")
     arguments = parser.parse_args()
 
     with open("designs/swf_slice.json") as handle:
@@ -168,8 +198,13 @@ def main():
             sys.exit(f"survivors: not every case of {arguments.only} is listed in {arguments.cases}")
     runs = [tuple(item.split(":")) for item in arguments.runs.split(",")]
     os.makedirs(arguments.out, exist_ok=True)
+    root = "."
+    if arguments.revision_patch:
+        root = build_revision(os.path.join(arguments.out, "revision"), arguments.revision_patch, files)
+    sources = under(root, files)
+    models = under(root, MODELS)
     if arguments.prove:
-        return prove(arguments, cases, files)
+        return prove(arguments, cases, files, root)
     if not arguments.simulate:
         sys.exit("survivors: give --simulate or --prove")
 
@@ -181,13 +216,13 @@ def main():
     plan = []
     for name, expect, starts in cases:
         folder = os.path.join(arguments.out, name)
-        copies = build_copy(name, folder, files) + [write_probe(name, folder)]
+        copies = build_copy(name, folder, sources) + [write_probe(name, folder)]
         for seed, start in runs:
             if start not in starts:
                 continue
             log = os.path.join(folder, f"seed{seed}_{start}.log")
             command = arguments.simulate.split() + [log, seed, str(arguments.cycles), start] + \
-                files + copies + MODELS + [TESTBENCH]
+                sources + copies + models + [TESTBENCH]
             plan.append((name, expect, seed, start, log, command))
 
     planned = set(item[0] for item in plan)
