@@ -293,11 +293,87 @@ catch the mutant, and the check is not one of the bench's runs.
 No survivor turned out observable in two states, so no test was added to the
 bench.
 
+Revision B
+==========
+
+Revision B's release run (release 1.0 record) left four survivors in the
+planes' draw, 0, 9, 103 and 110, and one in the slice's, 6. The planes'
+four are the same changes as revision A's planes 0, 10, 103 and 110, at the
+same places; the draw numbers differ because the ECO'd RTL does. Survivor 6
+was new in revision B and rested on a reason only.
+
+``make survivors`` and ``make survivors-cases`` now run revision B's cases
+too (``tests/cases/survivors/survivors_revb.txt`` and ``killed_revb.txt``).
+Both copies are built from the revision-B RTL, that is revision A's sources
+with the ECO's patches from ``eco/`` applied, as the ECO's make rules apply
+them, and each case patch is written against that RTL. The stimulus, seeds,
+starts and comparison are those of revision A's stress run above.
+
+=============== ===== ============ =========== ====== ============================= ===================
+Case            Runs  Cycles       Cells       Core   Register probed, cycles       Result
+                      compared     delivered   resets that differ
+=============== ===== ============ =========== ====== ============================= ===================
+unmutated       4     7,999,968    1,760,901   2,688  none                          equal in every run
+planes_revb_0   4     7,999,968    1,760,901   2,688  ``route_cross``: 2,406,769    equal in every run
+planes_revb_9   4     7,999,968    1,760,901   2,688  ``route_cross``: 2,926,021    equal in every run
+planes_revb_103 4     7,999,968    1,760,901   2,688  ``egress_left``: 3,978,395    equal in every run
+planes_revb_110 4     7,999,968    1,760,901   2,688  ``egress_left``: 0            equal in every run
+=============== ===== ============ =========== ====== ============================= ===================
+
+``make survivors-revb SURVIVORS_CPUS=6,7,8,9,10,11,12,13`` ran these 20
+runs, 18 to 23 s each, on the RTL of commit 9485d9f. The reasons of
+revision A's planes 0 and 10, 103 and 110 above hold unchanged in revision
+B: the ECO changes which input decides an element's setting in a conflict,
+and an element with both inputs inactive still carries only inactive links,
+whichever setting it takes; the egress counts are not touched by the ECO.
+
+=============== ============================================================================ ================================
+Case            Mutant                                                                       First difference, by seed
+=============== ============================================================================ ================================
+planes_revb_2   revision B planes 2: plane 0's ``priority_lower`` never toggles              cycle 85 in every seed
+planes_revb_21  revision B planes 21: plane 1, stage 1, element 7 takes the other input's    cycles 105 to 3,939
+                decision (``upper_decides`` inverted)
+top_revb_6      revision B slice 6: ``plane_setup[3]`` loses its reset                       cycles 25,873 to 714,909
+=============== ============================================================================ ================================
+
+``make survivors-revb-cases`` ran these three in 12 runs, and every run
+differed at a port, as the cases expect. The first two are bad inputs that
+sign-off's bench catches.
+
+Survivor 6 of the slice is not equivalent. The release 1.0 record reasoned
+that in reset the slot counter holds 0, so the register loads its reset
+value anyway. A reset of one cycle does not hold the counter: taken when the
+next slot cycle is 6 (t = 5), it lets the unreset ``plane_setup[3]`` load 1,
+and plane 3 then sees a setup strobe in the first cycle after the reset,
+when the planes have left their own reset. Plane 3's priority register then
+toggles once more than the other planes' and runs out of phase with the
+reference for the rest of the run. The stress run draws resets of 0 to 3
+cycles at random times, so it met this case in each seed; sign-off's bench
+took its core resets at fixed times, none of them one cycle long at t = 5,
+and missed it.
+
+The bench's ``core_reset`` run now also takes a one-cycle core reset in each
+of the slot's 18 cycles, each followed by a hot spot so that every plane
+decides a conflict in every slot (commit ebf21c8). On the revision-B RTL
+with the survivor-6 patch applied, that run failed at cycle 1,445 on egress
+port 5; on the unmutated RTL of both revisions it passed.
+
+``make survivors-revb-top-6`` gave the equivalence checker the revision-B
+slice's reference against the synthesized mutant slice of ``top_revb_6``,
+from the same reset and constants as revision A's proofs, with one thread, a
+time budget of 1,800 s and a memory budget of 6 GB. It gave no answer (exit
+2) after 733 s, when the memory budget ran out; its last lines are in the
+tools notes, section Log excerpts. The target fails, as it must, since only
+a named difference counts for this case. The stress runs and the bench
+decide the case without it: the mutant differs.
+
 What was not run
 ================
 
 - No survivor is proved. Three attempts of the checker on port group 24 gave
-  no answer, and the other ten were not tried.
+  no answer, and the other ten were not tried. Of revision B's, the checker
+  was not tried on the four planes survivors, which rest on the stress runs
+  and the reasons above.
 - The ring clock runs at exactly ten times the core period in every run, with
   one phase between the clocks for each seed. All eleven mutants sit in the
   core domain.
