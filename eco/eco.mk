@@ -122,6 +122,19 @@ $(REVB)/swf_slice/final.gds: $(REVB_PLANES)/final.gds $(REVB_VIEWS) flow/gds.py 
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # SIGN-OFF
+# ROUTING CHANGES
+# Which nets the ECO routed again and which others the router moved, from the
+# start and final DEFs (eco/route_changes.py).
+$(REVB_PLANES)/eco/route_changes.txt: $(REVB_START)/final.def $(REVB_PLANES)/final.def eco/route_changes.py
+	$(PYTHON) eco/route_changes.py $(REVB_START)/final.def $(REVB_PLANES)/final.def \
+	  --list $(REVB_PLANES)/eco/route_changes_untouched.txt > $@.new
+	mv $@.new $@
+
+eco-route-changes: $(REVB_PLANES)/eco/route_changes.txt
+	cat $<
+
+.PHONY: eco-route-changes
+
 # Revision B's runs have a folder tree of their own, so that the top's check
 # of levels finds the planes' revision-B run beside it. The port groups are
 # revision A's, and the top's configuration names their run.
