@@ -218,3 +218,17 @@ check-floorplan: $(LAYOUT_PLACED)
 # FURTHER LAYOUT RULES
 # Planes band attempts and port-group clock trials, each in a make include of its own.
 -include flow/band_regions.mk flow/band_pins.mk flow/sram_clock.mk
+
+# README PICTURE
+# The top's final picture at half width, which the README shows.
+$(LAYOUT_BUILD)/swf_slice/pictures/final_small.png: $(LAYOUT_BUILD)/swf_slice/final.odb flow/picture.tcl
+	mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_BUILD)/swf_slice/final.def PICTURE_PNG=$@ \
+	  PICTURE_MARKERS=$(wildcard $(LAYOUT_BUILD)/swf_slice/reports/congestion.rpt) PICTURE_WIDTH=400 \
+	  PARTITION_LEFS="$(partition_lefs)" \
+	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT_BUILD)/swf_slice/logs/picture_final_small.log 2>&1
+
+readme-picture: $(LAYOUT_BUILD)/swf_slice/pictures/final_small.png
+	cp $< runs/pictures/swf_slice_final_small.png
+
+.PHONY: readme-picture
