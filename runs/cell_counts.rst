@@ -248,3 +248,29 @@ The first release run, at commit f8b9bc9, placed 590 more cells at the top
 (23,674), 569 of them hold buffers. Its scan stitching had left one buffer
 without a driver behind an old scan output, and the fixed stitching of
 commit f075590 gives the counts above.
+
+Release 1.0.1
+=============
+
+``make cell-kinds`` on the final DEFs of release 1.0.1 (commit d7b8810,
+release 1.0.1 record) gives the port group's and the planes' columns of the
+release layout unchanged. The top, placed and routed again with its rows one
+row inside the die, changed as follows:
+
+======================================== ============ ==============
+Kind, top (``swf_slice``)                Release 1.0  Release 1.0.1
+======================================== ============ ==============
+logic from synthesis                     9,315        9,239
+logic rebuilt by setup repair            367          469
+scan enable buffer trees                 93           85
+clock tree buffers and inverters         381          371
+hold buffers at scan inputs              59           67
+hold buffers elsewhere                   2,274        1,350
+repair buffers (setup, slew, load, wire) 2,147        2,135
+placed cells                             23,084       22,164
+placed cells, whole slice                189,426      188,506
+======================================== ============ ==============
+
+Hold repair at the top placed 924 fewer buffers than in release 1.0, and the
+top's hold at FF came out 3.5 ps lower (+6.9 ps, release 1.0.1 record). We
+did not trace why the new placement needed fewer of them.

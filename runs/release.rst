@@ -1,6 +1,12 @@
-=================================
-Release 1.0: both revisions
-=================================
+============================================
+Release 1.0 (commit f7ca2dd): both revisions
+============================================
+
+Release 1.0 is named by its commits: its figures come from the run of
+commit f7ca2dd described below, and commit 4a58f39 landed the documents
+that give them. The repository carries no tag. Release 1.0.1 (its own
+record) changes the top's rows and hand-off checks and closes several of
+the items listed at the end of this record.
 
 The release layout of revision A closes the work that followed RTL freeze,
 and revision B is built from it as the plane-only ECO. One ``make signoff``

@@ -2,14 +2,16 @@
 Runs
 ====
 
-Every run that decided something is listed here, newest last, with a record
-of its own beside this file. Slack is at SS with 5% OCV and 30 ps setup
+Every run that decided something is listed here, newest last, with a record of
+its own beside this file. Slack is at SS with 5% OCV and 30 ps setup
 uncertainty unless the row says otherwise, and comes from the flow's own
 timer; sign-off figures are marked as such. Hold is at FF. Area is standard
 cells and macros of the level itself. A dash means the stage did not produce
-the figure. The commit is that of the RTL; layout runs before the third
-layout used the flow as first committed in df45864, and the third layout's
-runs were made from their commit as a whole.
+the figure; in release 1.0.1's rows the overflow was not read. The commit is
+that of the RTL; layout runs before the third layout used the flow as first
+committed in df45864, and the third layout's and both releases' runs were made
+from their commit as a whole, named in the row. Releases are named by commit;
+the repository carries no tag.
 
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 Run                            Level        Stage reached  WNS (ps)  TNS (ps)  Hold    Overflow      DRC   Area (um2)       Commit
@@ -50,6 +52,14 @@ Run                            Level        Stage reached  WNS (ps)  TNS (ps)  H
 ``release`` revision B         top          sign-off       +41.8 (1) 0         +10.4   \-            0     3,476 + blocks   f7ca2dd
 ``release`` flat timing        slice A      sign-off's RC  +45.8     0         +10.4   \-            \-    \-               f7ca2dd
 ``release`` flat timing        slice A, B   hand-off views +38.5     0         +11.0   \-            \-    \-               f7ca2dd
+``survivors`` revision B       slice        RTL stress     \-        \-        \-      \-            \-    \-               01eb168
+``release_1_0_1`` revision A   port group   sign-off       +9.5 (1)  0         +12.3   \-            0     7,047 + 8 SRAMs  d7b8810
+``release_1_0_1`` revision A   planes       sign-off       +9.2 (1)  0         +12.1   \-            0     2,640            d7b8810
+``release_1_0_1`` revision A   top          sign-off       +55.1 (1) 0         +6.9    \-            0     3,420 + blocks   d7b8810
+``release_1_0_1`` revision B   planes       sign-off       +10.1 (1) 0         +12.1   \-            0     2,672            d7b8810
+``release_1_0_1`` revision B   top          sign-off       +55.1 (1) 0         +6.9    \-            0     3,420 + blocks   d7b8810
+``release_1_0_1`` flat timing  slice A      sign-off's RC  +44.4     0         +11.6   \-            \-    \-               d7b8810
+``release_1_0_1`` flat timing  slice A, B   hand-off views +57.2     0         +8.4    \-            \-    \-               d7b8810
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 
 Records, each under its own title beside this table:
@@ -77,7 +87,12 @@ Records, each under its own title beside this table:
   release layout's counts.
 - Hot spot at overload: each ingress port's share in both revisions.
 - Mutant survivors: the committed stress runs behind the survivors.
-- Release 1.0: the release layout of revision A, revision B's ECO, and the
-  whole sign-off of both.
+- Release 1.0 (commit f7ca2dd): the release layout of revision A, revision
+  B's ECO, and the whole sign-off of both.
+- Mutant survivors, section Revision B: revision B's survivors through the
+  same stress runs.
+- Release 1.0.1 (commit d7b8810): the top's rows inside its die, the
+  hand-off's shape check, revision B's priority path and ECO counts, and the
+  whole sign-off of both revisions again.
 
 (1) Sign-off's own figure. (2) Only the checks named in the record.

@@ -120,19 +120,19 @@ swf_slice,bench_hotspot_share_port_9_gbps,0
 swf_slice,bench_hotspot_share_total_gbps,60
 swf_slice,bench_mean_port_gbps,26.67
 swf_slice,bench_port_gbps,26.67
-swf_slice,cell_area_um2,3475.71
-swf_slice,core_area_um2,197664
+swf_slice,cell_area_um2,3419.72
+swf_slice,core_area_um2,197181
 swf_slice,die_area_um2,197782
 swf_slice,excepted_endpoints,3412
 swf_slice,exceptions,14
-swf_slice,hold_slack_ns,0.010428
+swf_slice,hold_slack_ns,0.006865
 swf_slice,max_delays_ns,1
 swf_slice,period_ns,1
-swf_slice,power_mw,214.323
-swf_slice,setup_slack_ns,0.041815
+swf_slice,power_mw,214.222
+swf_slice,setup_slack_ns,0.055127
 swf_slice,synth_cells,16039
 swf_slice,timed_endpoints,40824
-swf_slice,wire_length_um,183610
+swf_slice,wire_length_um,183852
 swf_slice_revb,bench_cycles,4207
 swf_slice_revb,bench_hotspot_egress_gbps,60
 swf_slice_revb,bench_hotspot_share_port_0_gbps,26.67
@@ -154,17 +154,17 @@ swf_slice_revb,bench_hotspot_share_port_9_gbps,0
 swf_slice_revb,bench_hotspot_share_total_gbps,60
 swf_slice_revb,bench_mean_port_gbps,26.67
 swf_slice_revb,bench_port_gbps,26.67
-swf_slice_revb,cell_area_um2,3475.71
-swf_slice_revb,core_area_um2,197664
+swf_slice_revb,cell_area_um2,3419.72
+swf_slice_revb,core_area_um2,197181
 swf_slice_revb,die_area_um2,197782
 swf_slice_revb,eco_cells,0
 swf_slice_revb,excepted_endpoints,3412
 swf_slice_revb,exceptions,14
-swf_slice_revb,hold_slack_ns,0.010428
+swf_slice_revb,hold_slack_ns,0.006865
 swf_slice_revb,max_delays_ns,1
 swf_slice_revb,period_ns,1
-swf_slice_revb,power_mw,214.429
-swf_slice_revb,setup_slack_ns,0.041815
+swf_slice_revb,power_mw,214.329
+swf_slice_revb,setup_slack_ns,0.055127
 swf_slice_revb,synth_cells,16039
 swf_slice_revb,timed_endpoints,40824
-swf_slice_revb,wire_length_um,183610
+swf_slice_revb,wire_length_um,183852
