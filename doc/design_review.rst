@@ -136,11 +136,11 @@ R10  The payload must follow the registered     none     None needed: the data s
      route, not the live decision.                       route state register.
 ==== ========================================== ======== ========================================== ===================================
 
-On the release layout (release record) the ECO added 282 cells and moved
-none (R3), the forward half kept +213.9 ps at SS and +55.1 ps of hold at FF
-in revision B (R4 to R6), and the four-state run, the scan shift run through
-every chain and the equivalence of the ECO'd planes passed (R7 to R9). The
-path from the priority registers (R4) lies inside the planes, whose sign-off
-run times every path of revision B at +10.1 ps or more at SS; its own slack
-was measured only by a query of its own on an earlier trial of the ECO
-(+150.8 ps at SS), not by a committed script.
+On the layout of release 1.0.1 (release 1.0.1 record) the ECO added 282
+cells and moved none (R3), the forward half kept +208.7 ps at SS and +58.1
+ps of hold at FF in revision B on the hand-off views (R4 to R6), and the
+four-state run, the scan shift run through every chain and the equivalence
+of the ECO'd planes passed (R7 to R9). The path from the priority registers
+(R4) keeps +59.8 ps of setup at SS and +40.7 ps of hold at FF, as revision
+B's flat timing reports it on sign-off's extraction and on the hand-off
+views.

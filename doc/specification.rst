@@ -507,25 +507,25 @@ Size
 ====
 
 The requirements estimate the slice at about 119,000 placed cells, for three
-planes. At four planes the release layout places 189,426 cells, as sign-off
-counts them (without taps, fill and SRAMs). Logic and registers are those of
-the function, and the rest is what the layout adds for timing, test and the
-clock. We plan each level at its laid-out count by kind (cell counts record,
-release layout of commit f7ca2dd):
+planes. At four planes the layout of release 1.0.1 places 188,506 cells, as
+sign-off counts them (without taps, fill and SRAMs). Logic and registers are
+those of the function, and the rest is what the layout adds for timing, test
+and the clock. We plan each level at its laid-out count by kind (cell counts
+record, release 1.0.1 of commit d7b8810):
 
 =============================== ========== ======= ======= ========
 Kind                            Port group Planes  Top     Slice
 =============================== ========== ======= ======= ========
-Logic                           13,127     17,569  9,682   79,759
+Logic                           13,127     17,569  9,708   79,785
 Registers (all scan flops)      12,771     389     6,247   57,720
-Scan enable trees               189        2       93      851
-Clock trees and clock gates     1,010      34      381     4,455
+Scan enable trees               189        2       85      843
+Clock trees and clock gates     1,010      34      371     4,445
 Hold buffers at SRAM inputs     0          0       0       0
-Hold buffers at scan inputs     3,988      2       59      16,013
-Other hold buffers              237        10      2,274   3,232
-Setup, slew and load repair     3,549      1,092   2,147   17,435
+Hold buffers at scan inputs     3,988      2       67      16,021
+Other hold buffers              237        10      1,350   2,308
+Setup, slew and load repair     3,549      1,092   2,135   17,423
 Port buffers                    1,069      3,484   2,201   9,961
-Planned placed cells            35,940     22,582  23,084  189,426
+Planned placed cells            35,940     22,582  22,164  188,506
 =============================== ========== ======= ======= ========
 
 The slice column counts the port group four times. The kinds are there for
