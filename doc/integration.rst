@@ -10,11 +10,12 @@ the base. Revision B is the next stepping, which changes only the arbitration
 inside the planes. Both have the same outline, ports, pins, clocks, budgets
 and supply bumps.
 
-Every figure below names the run that gave it. "Hand-off of commit f7ca2dd"
+Every figure below names the run that gave it. "Hand-off of commit d7b8810"
 means the named make target run on the databases of the release run, a clean
 clone of that commit. Sign-off's own slack and power are not repeated here;
-they are in the release record, which is written from the sign-off run of the
-same commit. Only the static drop is given here too (Supply and static drop).
+they are in the release 1.0.1 record, which is written from the sign-off run
+of the same commit. Only the static drop is given here too (Supply and static
+drop).
 
 Hand-off views
 ==============
@@ -87,16 +88,16 @@ File                                   Contents
   die (``flow/die_shapes.py``). The top's rows start one row height inside
   its die, so that its rails, power grid and cell wells stay inside it.
 
-The standalone SDCs of the hand-off of commit f7ca2dd (``make handoff``)
+The standalone SDCs of the hand-off of commit d7b8810 (``make handoff``)
 read back as follows, worst slack over SS, TT and FF:
 
 ======== ====== ============ =========== ==========
 Revision Mode   Constraints  Setup       Hold
 ======== ====== ============ =========== ==========
-A        func   6,793        +37.3 ps    +11.0 ps
-A        shift  6,795        +535.2 ps   +11.0 ps
-B        func   6,793        +37.3 ps    +11.0 ps
-B        shift  6,795        +535.2 ps   +11.0 ps
+A        func   6,793        +57.4 ps    +8.2 ps
+A        shift  6,795        +471.8 ps   +8.2 ps
+B        func   6,793        +57.4 ps    +8.2 ps
+B        shift  6,795        +471.8 ps   +8.2 ps
 ======== ====== ============ =========== ==========
 
 The two revisions read the same: the worst paths of both modes lie outside
@@ -111,32 +112,35 @@ Flat timing of the hand-off
 ``make handoff-timing-A`` (or ``-B``) times the slice flat from the handed-over
 netlists, SPEF and standalone SDCs alone, read as above. The loop columns are
 the dispatch loop's two halves (setup, hold). On the hand-off of commit
-f7ca2dd:
+d7b8810:
 
 ======== ====== ====== ========== ========== ================== ==================
 Revision Mode   Corner Setup      Hold       Loop forward       Loop backward
                                              (setup, hold)      (setup, hold)
 ======== ====== ====== ========== ========== ================== ==================
-A        func   SS     +38.5 ps   +33.2 ps   +419.6, +104.0 ps  +247.5, +171.0 ps
-A        func   FF     +291.6 ps  +11.0 ps   +631.2, +52.0 ps   +540.8, +79.1 ps
-A        shift  SS     +535.2 ps  +33.2 ps   \-                 \-
-A        shift  FF     +770.4 ps  +11.0 ps   \-                 \-
-B        func   SS     +38.5 ps   +33.2 ps   +213.9, +106.4 ps  +242.9, +171.2 ps
-B        func   FF     +291.6 ps  +11.0 ps   +522.4, +55.1 ps   +540.1, +79.2 ps
-B        shift  SS     +535.2 ps  +33.2 ps   \-                 \-
-B        shift  FF     +770.4 ps  +11.0 ps   \-                 \-
+A        func   SS     +57.2 ps   +33.2 ps   +413.4, +110.0 ps  +253.2, +163.9 ps
+A        func   FF     +301.6 ps  +8.4 ps    +627.3, +55.5 ps   +544.3, +74.9 ps
+A        shift  SS     +471.8 ps  +33.2 ps   \-                 \-
+A        shift  FF     +738.6 ps  +8.4 ps    \-                 \-
+B        func   SS     +57.2 ps   +33.2 ps   +208.7, +112.4 ps  +248.6, +164.1 ps
+B        func   FF     +301.6 ps  +8.4 ps    +519.5, +58.1 ps   +543.6, +75.0 ps
+B        shift  SS     +471.8 ps  +33.2 ps   \-                 \-
+B        shift  FF     +738.6 ps  +8.4 ps    \-                 \-
 ======== ====== ====== ========== ========== ================== ==================
 
-All 39 items of ``make handoff-timing-A`` and of ``-B`` passed, and every
-driver had its parasitics (24 output pins in revision A and 63 in revision B
-drive no net or a net without loads). The forward half keeps 419.6 ps at SS,
-which is more than the 200 ps that revision B spends there. These figures
+All 39 items of ``make handoff-timing-A`` and all 43 of ``-B`` passed, and
+every driver had its parasitics (24 output pins in revision A and 63 in
+revision B drive no net or a net without loads). The forward half keeps
+413.4 ps at SS, which is more than the 200 ps that revision B spends there.
+Revision B's flat timing also times the path from the four
+``priority_lower`` registers into the elements, which keeps +59.8 ps setup
+and +100.8 ps hold at SS and +443.6 ps and +40.7 ps at FF. These figures
 rest on the layout's own extraction, and the port budgets count from the
 top's reference register as the standalone SDC gives it. The worst hold at
-FF (+11.0 ps) runs along a top scan chain between two of the payload stage's
-registers, and the worst setup at SS from a slot phase register of port
-group 2 into the top's port status. Sign-off's own flat timing, on its own
-extraction, is in the release record.
+FF (+8.4 ps) runs from the ``egress_ready[15]`` input into the egress of
+port group 3, and the worst setup at SS from the ``egress_ready[0]`` input
+into the egress of port group 0. Sign-off's own flat timing, on its own
+extraction, is in the release 1.0.1 record.
 
 Clocks and latencies
 ====================
@@ -156,11 +160,11 @@ Each partition's tree is built for a stated latency, and the top's tree
 balances the partitions' clock pins by the latencies of their views, so that
 the port registers of all four port groups sit near one mean arrival. The
 port groups' SRAMs are clocked at least 50 ps ahead of the registers that
-write them at FF, so their clock pins are the earliest sinks of a port group and of the
-slice.
+write them at FF, so their clock pins are the earliest sinks of a port group
+and of the slice.
 
 The figures below are the earliest and latest rising edge at the clock
-sinks with the 5% derates, from the hand-off of commit f7ca2dd
+sinks with the 5% derates, from the hand-off of commit d7b8810
 (``make handoff``, whose view check writes them for each level). The views
 are read at a 20 ps slew at the clock pin. The top's mean is that of the
 top's own registers, which the port budgets count from, as the SDC step of
@@ -170,10 +174,10 @@ revisions give the same figures within 0.4 ps (the planes' own sinks).
 ======================================== ============= ============= =============
 Insertion delay (ps)                     SS            TT            FF
 ======================================== ============= ============= =============
-slice ``clk`` pin to sinks (view)        240 to 373    192 to 300    167 to 265
-slice ``clk`` pin, top's mean            355.7         281.8         243.2
-slice ``ring_clk`` pin to sinks (view)   192 to 208    153 to 167    133 to 146
-slice ``ring_clk`` pin, top's mean       208.8         164.6         141.4
+slice ``clk`` pin to sinks (view)        239 to 373    191 to 300    166 to 265
+slice ``clk`` pin, top's mean            344.8         271.6         233.4
+slice ``ring_clk`` pin to sinks (view)   190 to 213    150 to 171    128 to 149
+slice ``ring_clk`` pin, top's mean       207.9         163.2         139.8
 port group ``clk`` pin to sinks (view)   123 to 245    98 to 196     84 to 173
 planes ``clk`` pin to sinks (view)       83 to 98      64 to 78      54 to 67
 ======================================== ============= ============= =============
@@ -182,22 +186,22 @@ The early figures of the port group and of the slice's ``clk`` are those of
 the SRAM clock pins, which are clocked ahead of the registers that write
 them.
 
-The same flat timing (``make handoff-timing-A``, commit f7ca2dd) puts the
+The same flat timing (``make handoff-timing-A``, commit d7b8810) puts the
 5,360 port registers of the four port groups at these clock arrivals, early
 and late with the derates:
 
 ====== ====== ======== ================ =================== ===================
 Corner Edge   Mean     Range            Port groups 0 and 1 Port groups 2 and 3
 ====== ====== ======== ================ =================== ===================
-SS     early  332.9 ps 322.0 to 342.7   329.8, 329.6        336.0, 336.0
-SS     late   388.5 ps 373.6 to 399.2   384.9, 384.7        392.2, 392.2
-FF     early  230.9 ps 221.7 to 242.5   228.0, 227.8        234.0, 234.0
-FF     late   267.0 ps 256.7 to 281.3   263.6, 263.3        270.5, 270.6
+SS     early  332.4 ps 321.3 to 342.8   328.9, 328.9        335.7, 336.2
+SS     late   388.0 ps 372.8 to 399.3   383.8, 383.9        391.8, 392.3
+FF     early  230.2 ps 220.6 to 242.4   226.7, 226.8        233.4, 233.9
+FF     late   266.3 ps 255.6 to 281.3   262.2, 262.3        270.1, 270.5
 ====== ====== ======== ================ =================== ===================
 
-Every port register lies within 14.9 ps of its row's mean, against the
-30 ps window of ASAP7's port skew. Port groups 2 and 3 sit about 7 ps later
-than 0 and 1, as the top's tree delivers their clock pins later.
+Every port register lies within 15.2 ps of its row's mean, against the
+30 ps window of ASAP7's port skew. Port groups 2 and 3 sit about 7 to 8 ps
+later than 0 and 1, as the top's tree delivers their clock pins later.
 
 Resets
 ======
@@ -216,12 +220,12 @@ Port budgets
 
 Every budget counts from the clock arrival at one register of the top, the
 one nearest the top's mean at SS, TT and FF (the table above). In the
-standalone SDCs of the hand-off of commit f7ca2dd this register is the
+standalone SDCs of the hand-off of commit d7b8810 this register is the
 ``-reference_pin`` of each delay, the same in both modes
-(``u_payload_stage.dispatch_data_out[1707]$_DFF_P_/CLK`` for ``clk``,
-``g_ring[0].u_ring_node.frame_out_data[16]$_SDFF_PP0_/CLK`` for
-``ring_clk``). Measured from the clock pin, an input may therefore arrive
-about 400 + 356 = 756 ps after the edge at SS. All inputs are driven by a ``BUFx2_ASAP7_75t_R``, all
+(``u_payload_stage.dispatch_data_out[1896]$_DFF_P_/CLK`` for ``clk``,
+``u_ring_control.egress_hwm[63]$_DFFE_PP_/CLK`` for ``ring_clk``). Measured
+from the clock pin, an input may therefore arrive about 400 + 345 = 745 ps
+after the edge at SS. All inputs are driven by a ``BUFx2_ASAP7_75t_R``, all
 outputs see 4 fF, and the clock uncertainty is 30 ps for setup and 8 ps for
 hold.
 
@@ -246,10 +250,10 @@ Ports                                      Clock     Mode   Input delay (max, mi
 ========================================== ========= ====== ====================== ==============
 
 The timing views give what the layout achieves, which is more than the
-budget on most ports. In the SS view of the hand-off of commit f7ca2dd, with
-sharp edges, the setup of ``ingress_data[0]`` is -79 ps (rising data) and
--99 ps (falling) against the ``clk`` pin, so data may come up to about
-1,080 ps after the edge, where the budget allows 756 ps. Time the chip
+budget on most ports. In the SS view of the hand-off of commit d7b8810, with
+sharp edges, the setup of ``ingress_data[0]`` is -78 ps (rising data) and
+-98 ps (falling) against the ``clk`` pin, so data may come up to about
+1,080 ps after the edge, where the budget allows 745 ps. Time the chip
 against the views, and hold the segmenters and reassembly logic to the
 budgets, which are what sign-off closes the slice against.
 
@@ -260,23 +264,24 @@ The slice's supplies are VDD and VSS on the M8 and M9 mesh, with M9 straps
 1.8 um wide and 8.64 um apart. The chip's grid feeds it through bumps over
 the whole die, VDD and VSS alternating like the squares of a chessboard, on a
 grid of 19 columns by 16 rows (25.9 x 25.1 um), so each net has a bump at
-every second grid point along a row or a column. Each bump has a 16 um pad and feeds every M9 strap of its net
-under it, two straps a bump, at the pad's middle and both ends.
+every second grid point along a row or a column. Each bump has a 16 um pad
+and feeds every M9 strap of its net under it, two straps a bump, at the
+pad's middle and both ends.
 ``swf_slice_power.toml`` lists the points as sign-off reads them, 912 on VDD
 and 912 on VSS (152 bumps a net), and ``flow/power_sources.py`` writes them
 from the top's final DEF.
 
 The 3% static drop limit of each rail is shared as 2% for the top's grid and
 1% inside each partition, since the drops add. The drops of each rail at each
-level are those of the sign-off run of commit f7ca2dd (release record), with
-the planes of revision B in brackets:
+level are those of the sign-off run of commit d7b8810 (release 1.0.1
+record), with the planes of revision B in brackets:
 
 ========== =========== =========== ============== ================
 Rail       Top         Port group  Planes         Top and worst
                                                   partition
 ========== =========== =========== ============== ================
-VDD        1.03%       0.75%       0.71% (0.60%)  1.78%
-VSS        1.30%       0.89%       0.64% (0.50%)  2.19%
+VDD        1.13%       0.75%       0.71% (0.60%)  1.89%
+VSS        1.21%       0.89%       0.64% (0.50%)  2.09%
 ========== =========== =========== ============== ================
 
 Sign-off takes ideal supplies at the bumps, so the drop of the chip's own grid
@@ -292,7 +297,7 @@ have only an inverted output, so a chain inverts its data when it holds an
 odd number of flops.
 
 The chain lengths below are the stitching's own counts in the final layouts
-of commit f7ca2dd (``scan_chains.txt`` of each level, from the layout
+of commit d7b8810 (``scan_chains.txt`` of each level, from the layout
 targets that ``make handoff-A`` builds on), and the scan shift runs of the
 release run shifted a pattern through each of them. Revision B adds one flop
 to each planes chain and so to each of chains 16 to 19.
@@ -308,8 +313,8 @@ Chains      Contents                                     Revision A    Revision 
 =========== ============================================ ============= =============
 
 Inside the partitions a port group chain holds 3,192 to 3,193 flops and a
-planes chain 97 to 98 (chain 0 holds 98). The revision-B figures
-come from ``make scan-shift-revb`` on the ECO of the release planes, which
+planes chain 97 to 98 (chain 0 holds 98). The revision-B figures come
+from ``make scan-shift-revb`` on the ECO of the release planes, which
 shifted a pattern through all 4 planes chains and all 21 slice chains.
 
 Pin orders
@@ -351,9 +356,10 @@ input take turns, slot by slot, from one new register in each plane
 
 - the ports, the pins and their positions, the outline, the LEF, the clocks,
   the budgets and the supply bumps are the same, and so are the planes' pins,
-  with the twelve crossed delivery links (Pin orders). ``make check-pin-orders-B``
-  holds revision B's final DEFs to the same committed pin orders, and
-  ``make handoff-B`` runs the same checks as revision A;
+  with the twelve crossed delivery links (Pin orders).
+  ``make check-pin-orders-B`` holds revision B's final DEFs to the same
+  committed pin orders, and ``make handoff-B`` runs the same checks as
+  revision A;
 - the port groups and the top are the same databases and files, so only the
   planes' files differ, and with them the slice's timing views and GDS;
 - each plane holds one more register, ``priority_lower``, a scan flop of
@@ -369,17 +375,17 @@ input take turns, slot by slot, from one new register in each plane
   planes' outline, pins, grid and every untouched cell are revision A's.
 
 The ECO of the release planes added 282 cells and moved none (release
-record). Revision B's loop keeps 213.9 ps of setup on the forward half at SS,
-205.7 ps less than revision A's, and its backward half is unchanged within
-5 ps (flat timing of the hand-off, above).
+1.0.1 record). Revision B's loop keeps 208.7 ps of setup on the forward half
+at SS, 204.7 ps less than revision A's, and its backward half is unchanged
+within 5 ps (flat timing of the hand-off, above).
 
 What is not signed off
 ======================
 
 Neither revision is signed off as a whole. Sign-off's own figures of the
-release run are in the release record. The port group passed (SIGNOFF PASS);
-the planes and the slice of both revisions are OPEN, and every open item is
-one of these, as ``signoff/pending`` and the README list them:
+release run are in the release 1.0.1 record. The port group passed (SIGNOFF
+PASS); the planes and the slice of both revisions are OPEN, and every open
+item is one of these, as ``signoff/pending`` and the README list them:
 
 - the planes' 54% utilization target, at about 8% (8.1% placed, in the
   floorplan notes), and the ``die_area_um2`` outline goals of the planes
@@ -389,7 +395,10 @@ one of these, as ``signoff/pending`` and the README list them:
   55 um high. Three attempts (a height sweep, last-stage placement regions
   with keep-outs at the strap columns, and twelve delivery links carried
   across the midline in the top's channels) brought the band from 90 um to
-  72.024 um, and the misses stay listed with these figures;
+  72.024 um, and the misses stay listed with these figures. The floorplan
+  notes (section Lower bound of the slice outline) show by calculation that
+  no arrangement of the partitions under the specification's rules gives a
+  slice under about 186,200 um2 (492.0 x 378.5 um);
 - the slice's levels check at both revisions, which reads the planes' run as
   OPEN for the rows above.
 
@@ -401,14 +410,17 @@ Not covered, so the chip team knows:
   RTL);
 - eleven mutant survivors across the three levels' draws. Each agreed with
   the slice at every port in every cycle of the stress runs of the mutant
-  survivors record, but none of them is proved equivalent, and revision B's
-  draws leave four in the planes, which no stress run has taken, and one at
-  the top that is equivalent by reasoning only (release record);
+  survivors record, but none of them is proved equivalent. Revision B's
+  draws leave four in the planes, which the same stress runs show equal
+  (section Revision B of that record), and at the top the same two as
+  revision A's (release 1.0.1 record);
+- 8 of the 282 cells of revision B's ECO drive no load. They are inside the
+  planes and change neither function nor timing (release 1.0.1 record);
 - the SRAMs have no layout and a typical view only (Hand-off views);
 - sign-off runs DRC on sampled windows of each die, not on all of it, and
-  reports how many. The counts of the release run are in the release record.
-  The kit has no LVS deck, so sign-off traces the GDS's metal and vias to the
-  cells' pins and stops at the partitions' pins at the top;
+  reports how many. The counts of the release run are in the release 1.0.1
+  record. The kit has no LVS deck, so sign-off traces the GDS's metal and
+  vias to the cells' pins and stops at the partitions' pins at the top;
 - the slice's timing views leave out the exceptions between the two clocks
   (set with ``-to``), as the router warns. Those paths lie inside the slice,
   so no port arc rests on them;
