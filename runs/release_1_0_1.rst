@@ -15,7 +15,10 @@ run -j 6 --record`` under a lock, so that only one ran at a time. It took
 ``make -k -j 2 handoff-timing-A handoff-timing-B handoff-cases`` and ``make
 -k layout-pictures cell-kinds`` followed on the same build, all with exit 0
 (143 minutes in all). ``runs/signoff.csv`` was recorded by this run, and
-``runs/pictures`` holds its pictures.
+``runs/pictures`` holds its pictures. The hand-off folders of this run
+carry the integration notes of commit d7b8810; the notes with this run's
+figures landed after it, and ``make handoff`` of a later commit copies
+them in.
 
 Two earlier starts do not count. A trial of commit 3e2dd02 showed that the
 committed supply bumps no longer matched the top's moved straps (the
