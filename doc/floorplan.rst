@@ -24,8 +24,12 @@ Level                Die (um)            Core (um)               Utilization
 ==================== =================== ======================= ==============
 ``swf_port_group``   238.056 x 150.024   235.872 x 147.690       54.8% placed
 ``swf_planes``       486.072 x 72.024    483.894 x 69.660        8.1% placed
-``swf_slice``        492.024 x 401.976   491.994 x 401.760       92% with blocks
+``swf_slice``        492.024 x 401.976   491.454 x 401.220 (1)   92% with blocks
 ==================== =================== ======================= ==============
+
+(1) From release 1.0.1 the top's rows start one row (0.27 um) inside the
+die at every edge, so that no rail, strap or well of the top lies outside
+it; release 1.0's core was 491.994 x 401.760 um.
 
 Utilization counts cells, taps and macros over the core. The die is 1.22 to 1
 and every partition edge lies on the 0.048 um grid of M4 and M5, so the band's
