@@ -121,7 +121,6 @@ $(REVB)/swf_slice/final.gds: $(REVB_PLANES)/final.gds $(REVB_VIEWS) flow/gds.py 
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' > $(@D)/logs/gds.log 2>&1
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# SIGN-OFF
 # ROUTING CHANGES
 # Which nets the ECO routed again and which others the router moved, from the
 # start and final DEFs (eco/route_changes.py).
@@ -135,6 +134,7 @@ eco-route-changes: $(REVB_PLANES)/eco/route_changes.txt
 
 .PHONY: eco-route-changes
 
+# SIGN-OFF
 # Revision B's runs have a folder tree of their own, so that the top's check
 # of levels finds the planes' revision-B run beside it. The port groups are
 # revision A's, and the top's configuration names their run.

@@ -1,21 +1,4 @@
 #!/usr/bin/env python3
-"""Count the nets whose routing an ECO changed, and why.
-
-Reads the DEF of the start layout and the DEF after the ECO, and writes:
-  nets_touched   nets on a pin of a cell that the ECO added, resized or moved,
-                 and nets that gained or lost a pin, whose wires the ECO
-                 destroys before routing again;
-  nets_changed   nets whose routed wires differ between the two DEFs;
-  nets_changed_untouched
-                 nets whose wires differ although the ECO did not destroy
-                 them: the detailed router moved them while it cleared the
-                 new wires' spacing;
-  nets_touched_unchanged
-                 touched nets that were routed back exactly as they were.
-
-Special nets (supplies) are not read. A DEF without a COMPONENTS or NETS
-section, or a net entry that does not end, stops the script with an error.
-"""
 import argparse
 import re
 import sys
@@ -72,7 +55,9 @@ def read_def(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Counts the nets that an ECO routed again (touched: on a new, resized "
+                                     "or moved cell, or with a pin gained or lost) and the nets whose wires differ "
+                                     "between the start and final DEFs. Supply nets are not read.")
     parser.add_argument("start", help="DEF of the start layout")
     parser.add_argument("final", help="DEF after the ECO")
     parser.add_argument("--filler", default="FILLER*,TAPCELL*,DECAP*",
