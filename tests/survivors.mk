@@ -12,9 +12,8 @@ SURVIVORS = python3 tests/survivors.py --simulate "$(SURVIVOR_STRESS)" --cycles 
   --runs $(SURVIVORS_RUNS) $(if $(SURVIVORS_CPUS),--cpus $(SURVIVORS_CPUS))
 
 # Revision B's cases are patches of the revision-B RTL, which both copies
-# take from revision A's sources with the ECO's patches applied.
-SURVIVORS_REVB_PATCHES := $(sort $(wildcard eco/revision_b_*.patch))
-SURVIVORS_REVB = $(SURVIVORS) $(addprefix --revision-patch ,$(SURVIVORS_REVB_PATCHES))
+# take from revision A's sources with the ECO's patches (eco/eco.mk) applied.
+SURVIVORS_REVB = $(SURVIVORS) $(addprefix --revision-patch ,$(REVB_PATCHES))
 
 survivors:
 	status=0; \
@@ -54,7 +53,7 @@ survivors-proof-cases:
 # passes only when the checker names a difference.
 SURVIVORS_REVB_PROOF_MEMORY_GB ?= 6
 SURVIVORS_REVB_PROVE = python3 tests/survivors.py --prove "$(SURVIVOR_EQUIVALENCE) --memory $(SURVIVORS_REVB_PROOF_MEMORY_GB)" \
-  $(addprefix --revision-patch ,$(SURVIVORS_REVB_PATCHES))
+  $(addprefix --revision-patch ,$(REVB_PATCHES))
 
 survivors-revb-top-6:
 	$(SURVIVORS_REVB_PROVE) --cases tests/cases/survivors/killed_revb.txt --only top_revb_6 --out $(SURVIVORS_BUILD)/proof_revb_top_6
