@@ -10,13 +10,32 @@ TOP := swf_slice
 LEVELS := $(PARTITIONS) $(TOP)
 SIGNOFF_RUN := signoff run -j 4
 
+# GRADES
+# A faster grade builds the same RTL in a build folder of its own, from design
+# files and sign-off configurations named with the grade (make GRADE=1100
+# ...). Its design file gives the core period, which every SDC reads from
+# CORE_PERIOD_PS; the base leaves it unset and its SDCs take 1,000 ps.
+GRADES := 1100
+GRADE ?=
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of the grades: $(GRADES))
+endif
+BUILD := build/grade_$(GRADE)
+LAYOUT_BUILD := $(BUILD)
+GRADE_SUFFIX := _$(GRADE)
+export CORE_PERIOD_PS := $(shell python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' designs/$(TOP)_$(GRADE).json)
+else
+unexport CORE_PERIOD_PS
+endif
+
 include tools/tools.mk
 -include flow/layout.mk
 -include model/murphi/model.mk
 
 # DESIGN FILES
 # Each level's sources and clocks are read from its design file.
-design_query = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join($(2)))' designs/$(1).json)
+design_query = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join($(2)))' designs/$(1)$(GRADE_SUFFIX).json)
 rtl_files = $(call design_query,$(1),design["files"])
 clock_ports = $(call design_query,$(1),[clock["port"] for clock in design["clocks"]])
 
@@ -79,7 +98,7 @@ EARLY_OPTIONS_$(TOP) = $(foreach level,port_group planes,$(call view_option,$(le
                          $(call view_option,$(level),typical,TT) $(call view_option,$(level),fast,FF))
 
 early-%: $(BUILD)/synth/$$*/$$*.v
-	$(SIGNOFF_RUN) signoff/$*.toml --early $(or $(EARLY_INPUT_$*),$(BUILD)/synth/$*/$*.v) --out $(BUILD)/early/$* \
+	$(SIGNOFF_RUN) signoff/$*$(GRADE_SUFFIX).toml --early $(or $(EARLY_INPUT_$*),$(BUILD)/synth/$*/$*.v) --out $(BUILD)/early/$* \
 	  $(EARLY_OPTIONS_$*)
 
 early: $(addprefix early-,$(LEVELS))
@@ -89,7 +108,7 @@ early: $(addprefix early-,$(LEVELS))
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --only $(BENCH_CHECKS) --out $(BUILD)/bench
+	$(SIGNOFF_RUN) signoff/$(TOP)$(GRADE_SUFFIX).toml --only $(BENCH_CHECKS) --out $(BUILD)/bench
 
 # Every bench run in the simulator, and traced runs replayed on the reference model.
 sim-bench:
@@ -109,7 +128,7 @@ $(foreach level,$(LEVELS),$(eval LAYOUT_FINAL_$(level) ?= $(BUILD)/$(level)/fina
 
 define signoff_rule
 signoff-$(1): $(BUILD)/synth/$(1)/$(1).v $(LAYOUT_FINAL_$(1))
-	$(SIGNOFF_RUN) signoff/$(1).toml
+	$(SIGNOFF_RUN) signoff/$(1)$(GRADE_SUFFIX).toml $(if $(GRADE),--out $$(SIGNOFF_OUT)/$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 
@@ -261,4 +280,19 @@ clean:
   $(foreach level,$(LEVELS),$(addsuffix -$(level),$(LAYOUT_STAGES)))
 
 # REVISION B, HAND-OFF AND FURTHER SCRIPTS
--include eco/eco.mk flow/handoff.mk tests/survivors.mk tests/cell_kinds.mk
+# A grade takes the hand-off and the cell kinds. Revision B's ECO and the
+# mutant survivors' runs belong to the base alone.
+ifeq ($(GRADE),)
+-include eco/eco.mk tests/survivors.mk
+endif
+-include flow/handoff.mk tests/cell_kinds.mk
+
+# THE GRADES
+# make signoff builds and judges every grade after the base, each in its own
+# make, whose sign-off runs take their turn with the base's.
+ifeq ($(GRADE),)
+grade-%:
+	$(MAKE) --no-print-directory GRADE=$(firstword $(subst -, ,$*)) $(subst $(firstword $(subst -, ,$*))-,,$*)
+
+signoff: $(foreach grade,$(GRADES),grade-$(grade)-signoff)
+endif

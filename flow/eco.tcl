@@ -96,6 +96,7 @@ if {[sta::worst_slack -max] < $::cfg(repair.eco_setup_margin) || [sta::worst_sla
   global_route -start_incremental
   balance_window
   repair_setup $::cfg(repair.eco_setup_margin)
+  class_paths_on_slvt
   repair_hold $::cfg(repair.eco_hold_margin)
 
   set unchanged {}

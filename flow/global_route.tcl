@@ -21,6 +21,7 @@ if {$tree_built} {
   global_route -start_incremental
   repair_design
   repair_setup $::cfg(repair.setup_margin)
+  class_paths_on_slvt
   repair_hold $::cfg(repair.hold_margin)
   detailed_placement
   check_placement -verbose

@@ -4,7 +4,7 @@
 # keeps every file name of the planes' layout folder.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_REVISIONS := A B
+HANDOFF_REVISIONS := A $(if $(GRADE),,B)
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -24,9 +24,9 @@ handoff_views = $(call handoff_lefs,$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(
 handoff_top = $(handoff_layout_$(1)_swf_slice)
 
 # SESSIONS
-$(HANDOFF_WORK)/settings/%.tcl: flow/settings/%.toml flow/settings.py
+$(HANDOFF_WORK)/settings/%.tcl: flow/settings/%.toml flow/settings.py $(GRADE_SETTINGS)
 	mkdir -p $(@D)
-	$(PYTHON) flow/settings.py $< $@
+	$(PYTHON) flow/settings.py $< $@ $(if $(GRADE_SETTINGS),--grade $(GRADE_SETTINGS))
 
 # One session of the router on the top with a revision's partition views:
 # $(1) revision, $(2) work folder, $(3) log name, $(4) script, $(5) variables
@@ -203,7 +203,8 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # PIN ORDERS
 # The committed pin orders are written from revision A's final DEFs. Revision
-# B changes no pin, so the same copies must equal its layout too.
+# B changes no pin, and a grade keeps the base's pins, so the same copies must
+# equal their layouts too.
 pin-orders: $(foreach level,$(HANDOFF_LEVELS),$(handoff_layout_A_$(level))/final.def)
 	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) flow/pin_orders.py $(level) $(handoff_layout_A_$(level))/final.def \
 	  $(PIN_ORDERS)/$(level).csv &&) true

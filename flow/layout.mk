@@ -11,6 +11,8 @@ CORNERS_ABSTRACT := SS TT FF
 PICTURE_WIDTH ?= 800
 PLANES_STUDY_HEIGHTS ?= 7.584 60.024 75.024 90.024
 PARTITION_LEVELS := swf_port_group swf_planes
+# A grade's changes to the levels' settings
+GRADE_SETTINGS := $(if $(GRADE),flow/settings/grade_$(GRADE).toml)
 
 layout_netlist = $(or $(LAYOUT_NETLIST_$(1)),$(LAYOUT_BUILD)/synth/$(1)/$(1).v)
 layout_sdc = $(or $(LAYOUT_SDC_$(1)),constraints/$(1)_func.sdc)
@@ -56,9 +58,9 @@ endef
 # $(1) level, $(2) folder, $(3) settings overrides, $(4) the level's own inputs of
 # the floorplan, $(5) the stage that global routing starts from
 define layout_stages
-$(2)/settings.tcl: flow/settings/$(1).toml flow/settings.py
+$(2)/settings.tcl: flow/settings/$(1).toml flow/settings.py $(GRADE_SETTINGS)
 	mkdir -p $(2)
-	$(PYTHON) flow/settings.py $$< $$@ $(3)
+	$(PYTHON) flow/settings.py $$< $$@ $(3) $(if $(GRADE_SETTINGS),--grade $(GRADE_SETTINGS))
 
 $(eval $(call stamp_rule,$(2)/stamps/floorplan.sha,$(call layout_netlist,$(1)) $(4) $(call layout_common,$(1),$(2)) \
   flow/floorplan.tcl))
@@ -176,6 +178,22 @@ $(foreach height,$(PLANES_STUDY_HEIGHTS),\
   $(eval $(call layout_stages,swf_planes,$(LAYOUT_BUILD)/planes_study/h$(height),--set floorplan.height=$(height),\
     $(LAYOUT_BUILD)/planes_study/h$(height)/pins.tcl,placed))\
   $(eval $(call planes_pins,$(LAYOUT_BUILD)/planes_study/h$(height),--set floorplan.height=$(height))))
+
+# PATHS BY CLASS
+# Worst setup and hold of each class of paths at a stage, with the level's
+# SLVT share: make CLASS_STAGES="placed final" class-paths.
+CLASS_STAGES ?= placed final
+define class_paths_rule
+$(LAYOUT_BUILD)/$(1)/reports/classes_$(2)_SS.tsv: $(LAYOUT_BUILD)/$(1)/$(2).odb flow/class_paths.tcl
+	$$(call layout_run,$(1),$(LAYOUT_BUILD)/$(1),flow/class_paths.tcl,CORNER=SS CLASS_STAGE=$(2),classes_$(2))
+endef
+$(foreach level,swf_port_group swf_planes swf_slice,$(foreach stage,placed final,$(eval $(call class_paths_rule,$(level),$(stage)))))
+
+class-paths: $(foreach level,swf_port_group swf_planes swf_slice,$(foreach stage,$(CLASS_STAGES),\
+  $(LAYOUT_BUILD)/$(level)/reports/classes_$(stage)_SS.tsv))
+	$(foreach file,$^,echo "== $(file)" && cat $(file) &&) true
+
+.PHONY: class-paths
 
 # SUPPLY BUMPS
 # Sign-off feeds the top's grid at bumps on M9, which this file places.

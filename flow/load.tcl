@@ -133,6 +133,7 @@ proc is_register {master} {
 proc cone_cells {inputs outputs} {
   set block [ord::get_db_block]
   set cells [dict create]
+  set ::cone_registers [dict create]
   foreach {patterns forward} [list $inputs 1 $outputs 0] {
     if {[llength $patterns] == 0} {
       continue
@@ -146,7 +147,13 @@ proc cone_cells {inputs outputs} {
       set frontier [lrange $frontier 1 end]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] != !$forward || [is_register [$inst getMaster]] || [dict exists $cells [$inst getName]]} {
+        if {[$iterm isOutputSignal] != !$forward || [dict exists $cells [$inst getName]]} {
+          continue
+        }
+        if {[is_register [$inst getMaster]]} {
+          if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            dict set ::cone_registers [$inst getName] $inst
+          }
           continue
         }
         dict set cells [$inst getName] $inst
@@ -183,6 +190,14 @@ proc loop_on_slvt {} {
   set cells [cone_cells $::cfg(repair.loop_inputs) $::cfg(repair.loop_outputs)]
   set swapped [swap_to_slvt $cells hold*]
   puts "thresholds: [llength $cells] cells on the dispatch loop, $swapped of them now SLVT"
+
+  # A grade may also take the registers that end the loop's paths to SLVT,
+  # for their shorter setup and clock-to-output.
+  if {[info exists ::cfg(repair.loop_registers_slvt)] && $::cfg(repair.loop_registers_slvt)} {
+    set registers [dict values $::cone_registers]
+    set swapped [swap_to_slvt $registers ""]
+    puts "thresholds: [llength $registers] registers at the dispatch loop's ends, $swapped of them now SLVT"
+  }
 }
 
 # Setup repair cannot pick SLVT, so the loop's cells are swapped back to SLVT
@@ -191,6 +206,36 @@ proc repair_setup {margin} {
   loop_on_slvt
   repair_timing -setup -setup_margin $margin
   loop_on_slvt
+}
+
+# A grade may name a class of paths, by its ports, whose cells go to SLVT
+# where a path still misses the settings' slack after repair on routes. Only
+# the cells on those paths are swapped, so the share stays small.
+proc class_paths_on_slvt {} {
+  if {![info exists ::cfg(repair.slvt_path_inputs)]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set ends {}
+  foreach {option patterns} [list -from $::cfg(repair.slvt_path_inputs) -to $::cfg(repair.slvt_path_outputs)] {
+    lappend ends {*}[find_timing_paths -path_delay max $option [get_ports $patterns] -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $::cfg(repair.slvt_path_slack)]
+  }
+  set cells [dict create]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && ![is_register [$inst getMaster]]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  set swapped [swap_to_slvt [dict values $cells] hold*]
+  puts "thresholds: [llength $ends] class paths under $::cfg(repair.slvt_path_slack) ps, $swapped of their cells now SLVT"
 }
 
 proc threshold_policy {} {

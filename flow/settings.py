@@ -22,6 +22,14 @@ def load(path, overrides=()):
     return settings
 
 
+def merge(settings, changes):
+    for key, value in changes.items():
+        if isinstance(value, dict) and isinstance(settings.get(key), dict):
+            merge(settings[key], value)
+        else:
+            settings[key] = value
+
+
 def tcl_word(value):
     if isinstance(value, bool):
         return "1" if value else "0"
@@ -49,9 +57,13 @@ def main():
     parser.add_argument("settings")
     parser.add_argument("output")
     parser.add_argument("--set", action="append", default=[], metavar="KEY=VALUE")
+    parser.add_argument("--grade", help="a grade's settings, whose table for this level changes the level's own")
     arguments = parser.parse_args()
 
     settings = load(arguments.settings, arguments.set)
+    if arguments.grade:
+        with open(arguments.grade, "rb") as handle:
+            merge(settings, tomllib.load(handle).get(settings["level"], {}))
     lines = [f"set ::cfg({name}) {tcl_word(value)}" for name, value in flatten(settings)]
     output = pathlib.Path(arguments.output)
     output.parent.mkdir(parents=True, exist_ok=True)

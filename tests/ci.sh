@@ -48,6 +48,16 @@ step early-swf_planes make early-swf_planes
 step synth-swf_slice make synth-swf_slice
 step early-swf_slice make early-swf_slice
 
+# The 1100 MHz grade: its lock, design and bench checks, with the bench's
+# clock at the grade's period, and every level's constraints before routing.
+step grade-1100-bench make GRADE=1100 bench BENCH_CHECKS=lock,design,bench SIGNOFF_RUN="signoff run -j 12"
+step grade-1100-synth make GRADE=1100 synth
+step grade-1100-place-swf_port_group make GRADE=1100 placed-swf_port_group
+step grade-1100-early-swf_port_group make GRADE=1100 early-swf_port_group \
+  EARLY_INPUT_swf_port_group=build/grade_1100/swf_port_group/placed.def
+step grade-1100-early-swf_planes make GRADE=1100 early-swf_planes
+step grade-1100-early-swf_slice make GRADE=1100 early-swf_slice
+
 # SUMMARY
 printf '%s\n' "${summary[@]}"
 echo "$passed passed, $failed failed"
