@@ -115,6 +115,22 @@ foreach {name sets} $classes {
   }
 }
 
+# WORST PORT PATHS
+# The ten worst setup paths that start at an input or end at an output,
+# clocks aside, each with its start, end and slack.
+set port_ends [class_ends [list [list [all_inputs -no_clocks] {}] [list {} [all_outputs]]] max]
+set port_paths {}
+foreach end $port_ends {
+  lappend port_paths [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+    [get_full_name [get_property $end endpoint]]]
+}
+set port_table [open [layout_output reports/ports_${stage}_$corner.tsv] w]
+puts $port_table "slack_ps\tstartpoint\tendpoint"
+foreach path [lrange [lsort -real -index 0 $port_paths] 0 9] {
+  puts $port_table [format "%.1f\t%s\t%s" {*}$path]
+}
+close $port_table
+
 # THRESHOLD SHARE
 set flavors [dict create R 0 L 0 SL 0]
 foreach inst [[ord::get_db_block] getInsts] {
