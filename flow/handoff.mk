@@ -143,7 +143,8 @@ $(HANDOFF_WORK)/$(1)/sdc/swf_slice_$(2).values: $(call HANDOFF_SLICE_INPUTS,$(1)
 
 $(HANDOFF)/$(1)/swf_slice_$(2).sdc: $(HANDOFF_WORK)/$(1)/sdc/swf_slice_$(2).values flow/handoff_sdc.py
 	mkdir -p $$(@D)
-	$(PYTHON) flow/handoff_sdc.py write constraints/swf_slice_$(2).sdc $$< $$@.new --name swf_slice_$(2)
+	$(PYTHON) flow/handoff_sdc.py write constraints/swf_slice_$(2).sdc $$< $$@.new --name swf_slice_$(2) \
+	  --environment CORE_PERIOD_PS
 	$$(call handoff_run,$(1),$(HANDOFF_WORK)/$(1)/sdc,standalone_$(2),flow/handoff_sdc.tcl,SDC=constraints/swf_slice_$(2).sdc \
 	  CORNERS="$(HANDOFF_CORNERS)" HANDOFF_STANDALONE=$$@.new HANDOFF_OUTPUT=$(HANDOFF_WORK)/$(1)/sdc/swf_slice_$(2).standalone)
 	$(PYTHON) flow/handoff_sdc.py compare swf_slice_$(2) $$< $(HANDOFF_WORK)/$(1)/sdc/swf_slice_$(2).standalone
