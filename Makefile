@@ -182,7 +182,8 @@ flat_spef = $(if $(filter layout,$(FLAT_SOURCE)),$(BUILD)/$(1)/final.spef,$(SIGN
 FLAT_INPUTS = $(foreach level,$(LEVELS),--netlist $(level)=$(call flat_netlist,$(level)) \
   --parasitics "$(level)=$(call flat_spef,$(level))" --layout $(level)=$(BUILD)/$(level)/final.def \
   $(if $(filter signoff,$(FLAT_SOURCE)),--report $(level)=$(SIGNOFF_OUT)/$(level)/report.json))
-FLAT_TIMING = python3 tests/flat_timing.py --session "$(FLAT_TIMING_SESSION)" $(if $(wildcard signoff/pending),--pending signoff/pending)
+FLAT_TIMING = python3 tests/flat_timing.py --session "$(FLAT_TIMING_SESSION)" $(if $(wildcard signoff/pending),--pending signoff/pending) \
+  $(if $(GRADE),--report-name flat_timing_$(GRADE))
 
 flat-timing: $(if $(filter layout,$(FLAT_SOURCE)),$(foreach level,$(LEVELS),$(SCRIPTS_BUILD)/netlists/$(level)/final.v))
 	$(FLAT_TIMING) --out $(SCRIPTS_BUILD)/flat_timing $(FLAT_INPUTS)

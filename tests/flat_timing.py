@@ -74,12 +74,14 @@ def main():
     parser.add_argument("--priority-registers", type=int, default=0,
                         help="priority registers that the planes must hold, whose paths are judged apart")
     parser.add_argument("--pending")
+    parser.add_argument("--report-name", default="flat_timing",
+                        help="first part of every item's key, which a grade makes its own")
     arguments = parser.parse_args()
 
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "inputs.json").unlink(missing_ok=True)
-    report = Report("flat_timing", read_pending(arguments.pending))
+    report = Report(arguments.report_name, read_pending(arguments.pending))
     netlists = pairs(arguments.netlist, "--netlist")
     parasitics = pairs(arguments.parasitics, "--parasitics")
     reports = pairs(arguments.report, "--report")
