@@ -274,6 +274,7 @@ define handoff_flat
 handoff-timing-$(1): $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(1)/$(level).v $(HANDOFF)/$(1)/$(level)_SS.spef) \
 	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/swf_slice_$(mode).sdc)
 	$(FLAT_TIMING) --out $(HANDOFF_WORK)/$(1)/flat_timing --jobs 1 --sdc "$(HANDOFF)/$(1)/{top}_{mode}.sdc" $(handoff_flat_options_$(1)) \
+	  $(if $(GRADE),--report-name handoff_flat_timing_$(GRADE)) \
 	  $(foreach level,$(HANDOFF_LEVELS),--netlist $(level)=$(HANDOFF)/$(1)/$(level).v \
 	    --parasitics "$(level)=$(HANDOFF)/$(1)/$(level)_{corner}.spef")
 endef
