@@ -144,3 +144,37 @@ of the ECO'd planes passed (R7 to R9). The path from the priority registers
 (R4) keeps +59.8 ps of setup at SS and +40.7 ps of hold at FF, as revision
 B's flat timing reports it on sign-off's extraction and on the hand-off
 views.
+
+The 1100 MHz grade
+==================
+
+The grade's plan and limits were read against the base's records for budget
+faults (G1 to G3), and the grade's first layouts added two more (G4, G5).
+
+==== ========================================== ======== ========================================== ===================================
+ID   Failing case                               Severity Fix                                        Covered by
+==== ========================================== ======== ========================================== ===================================
+G1   The grade inherits the base's outline      serious  No goal eased. The grade keeps the base's  The grade's sign-off and its rows
+     misses: the planes' 6,100 um2 and the               outlines and starts OPEN on those rows,    in signoff/pending (release 1.1
+     slice's 170,000 um2 goals and the planes'           whose reasons cite the base's three        record)
+     54% utilization are out of reach at any             attempts and its bound; the README says
+     clock (about 186,200 um2 at best,                   the grade is not signed off.
+     floorplan notes).
+G2   The top's egress_ready path keeps +55.1 ps serious  The top's port buffer and wire took 20 ps  The slice's setup at SS; the top's
+     at 1.0 GHz, so about +0.1 ps at 909 ps              of their 50 ps, so the port group's 414 ps ten worst port paths in the grade's
+     with 364 ps outside the slice.                      budget stands. Its hold buffers at FF sat  first placement record and the
+                                                         on the setup path (about 110 ps); the      release 1.1 record
+                                                         grade repairs the egress_ready cone with
+                                                         fast buffers only.
+G3   The port group's static drop, 0.89% at 2.0 serious  The first whole run read 1.06% on VSS at   The port group's ir check and the
+     mW a SRAM, comes near its 1% share at 2.2           the SRAM clock buffers. The grade halves   summed drop of the targets script
+     mW and 10% more power.                              the M5 strap pitch inside the same         (release 1.1 record)
+                                                         footprint (0.33%).
+G4   The payload crosses the planes between two serious  Budgets from flat timing: the planes keep  The planes' and the slice's setup
+     top registers; at 909 ps with every budget          550 ps of the cycle in every grade, the    at SS; flat timing of the grade
+     scaled, the planes have 470 ps for about            top's registers and wires (389 ps of 450
+     505 ps of path.                                     ps used in the base) take the loss.
+G5   The planes' forward half, whose budget is  moderate The 190 registers that end the loop take   The planes' setup at SS (release
+     unchanged, kept nothing on the routes and           SLVT; payload cells go to SLVT only on     1.1 record)
+     read 7 ps short at sign-off.                        paths that still miss by 10 ps.
+==== ========================================== ======== ========================================== ===================================

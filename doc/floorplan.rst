@@ -494,6 +494,15 @@ so one or two straps of each net lie under every 16 um bump pad. With 1.6 um
 straps 21.6 um apart the top's grid dropped 3.1% on VDD and 3.7% on VSS in
 the sign-off run on the third layout, against its 2% share.
 
+The 1100 MHz grade keeps every outline, footprint and grid of the base but
+one: its port groups have their M5 straps 2.7 um apart. With the SRAMs at
+2.2 mW the base's grid dropped 1.06% on VSS, against the port group's 1%
+share, at the clock buffers where each SRAM column's two SRAMs meet and the
+rails end at the SRAM halo. At half the pitch a strap pair stands within
+1.35 um of every rail end, and the drop fell to 0.33% (grade's first placement
+record). The strap pairs (0.312 um with their gap) now cover 11.6% of M5
+instead of 5.8%, and the port group still routes without a violation.
+
 Scan
 ====
 

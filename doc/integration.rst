@@ -379,6 +379,34 @@ The ECO of the release planes added 282 cells and moved none (release
 at SS, 204.7 ps less than revision A's, and its backward half is unchanged
 within 5 ps (flat timing of the hand-off, above).
 
+The 1100 MHz grade
+==================
+
+The grade is revision A built for a 909 ps core clock. ``make GRADE=1100
+handoff`` writes its folder, ``build/grade_1100/handoff/A``, with the same
+files and checks as revision A's. For the chip:
+
+- the outline, LEF pins, pin orders, clocks' ports, ring and scan ports and
+  supply bumps are the base's. ``make GRADE=1100 check-pin-orders`` holds
+  the grade's final DEFs to the same committed pin orders;
+- the core clock is 909 ps, and the slice's budgets follow it: 364 ps in and
+  409 ps out on the ingress and egress ports, and 909 ps on the resets and
+  between the clocks. The ring ports, scan shift and ``ring_clk`` are as in
+  the base. The standalone SDCs carry these figures;
+- the timing views, netlists and SPEF are the grade's own. Flat timing of the
+  hand-off (``make GRADE=1100 handoff-timing-A``, commit c1d5f1d) keeps
+  +10.5 ps of setup at SS and +10.1 ps of hold at FF, and the loop's forward
+  half +321.9 ps at SS;
+- the static drop is 1.32% at the top and 2.08% with the planes, with the
+  SRAMs at 2.2 mW each (release 1.1 record);
+- the slice draws 235.2 mW on the bench's workload against 214.2 mW in the
+  base, as sign-off estimates it (SRAMs by their Liberty).
+
+The grade is not signed off. Besides the base's open rows, flat timing on
+sign-off's own extraction misses by 2.7 ps on one payload path through the
+planes, which the router's extraction and the hand-off's flat timing read
+at +10.5 ps (release 1.1 record). Revision B is not built for the grade.
+
 What is not signed off
 ======================
 

@@ -558,7 +558,9 @@ Timing budgets
 The slice is timed in three parts: the port groups, the planes and the top
 between them. Each partition is closed alone against input and output delays on
 its ports, and the top is closed against the partitions' timing views. The
-delays below are what we give each level's constraints in ``constraints/``.
+delays below are what we give each level's constraints in ``constraints/``,
+at the base's 1,000 ps. The constraints derive them from the period, and
+section The 1100 MHz grade gives the rules and the grade's figures.
 
 All budgets are for the SS corner with the clock uncertainty (30 ps for setup,
 8 ps for hold) and 5% derates on cells and wires. The SRAMs have a typical
@@ -675,6 +677,116 @@ synchronizers, the request and acknowledge of the four-phase status copy with
 its holding register and clear bits, and the reset synchronizers. We bound
 each such path to one core period, which is the sign-off's longest allowed
 maximum delay, without clock latency and without a hold check.
+
+The 1100 MHz grade
+==================
+
+The grade is revision A built for a switch with 10% more capacity. Its core
+clock is 1.1 GHz (909 ps), and every other target stands as in the base: SS at
+0.63 V and 100 C with 5% OCV, hold at FF, 30 ps and 8 ps of uncertainty, the
+ring and scan shift at 100 MHz with 5 ns ring budgets, SLVT at most 35% of
+cells, and the utilization, channel, outline and IR-drop limits. The grade
+takes the frozen RTL as it is, keeps the base's outlines, footprints and pin
+orders, and has its own levels (``swf_port_group_1100``, ``swf_planes_1100``,
+``swf_slice_1100``) with their own design files, sign-off configurations and
+build folder. Revision B is not built for the grade.
+
+Rates
+-----
+
+A slot is still 18 cycles, now 16.36 ns. A port accepts at most one cell a
+slot, which is 480 payload bits in 16.36 ns, or 29.33 Gb/s against the grade's
+27.5 Gb/s port share: a margin of 6.7%, as in the base. The bench runs with its
+clock at 0.909 ns (``+period_ns=0.909``), and its workload run must report a
+``port_gbps`` of at least 27.5.
+
+Budgets
+-------
+
+Every SDC takes the core period from ``CORE_PERIOD_PS`` (1,000 ps when unset),
+and every budget below is derived from it, so the base's constraints read
+exactly as before. We checked that by writing out the constraints of each base
+level and mode, as the router reads them, before and after the change: they
+are identical, revision B's included.
+
+The loop's two cycles shrink from 2,000 to 1,818 ps. Flat timing of the base
+shows where the loss can go. The top's wires of the loop join facing pins
+across the channels and take under 1 ps on both halves, against their 120 ps
+share, while the partitions' shares are spent. So each partition keeps its
+share of both halves in every grade, the reserve for the next revision keeps
+its 200 ps, and the top's wires take the loss.
+
+=================== ============ ========================== ============ =========
+Half                Port group   Top wires                  Planes       Reserve
+=================== ============ ========================== ============ =========
+Forward             200 ps       period - 880 (120, 29 ps)  480 ps       200 ps
+Backward            250 ps       period - 880 (120, 29 ps)  630 ps
+=================== ============ ========================== ============ =========
+
+- The port group's ``dispatch_active`` and ``dispatch_dest`` output delay is
+  period - 200 (800, 709 ps), and its ``dispatch_result`` input delay is
+  period - 250 (750, 659 ps).
+- The planes' attempt input delay is period - 480 (520, 429 ps), and their
+  ``dispatch_result`` output delay is period - 630 (370, 279 ps).
+
+The payload through the planes runs from one of the top's registers to another
+in one cycle. The top's side of that path took 389 ps at 1,000 ps in the base,
+unrepaired, since it had 153 ps to spare, while the planes' side was within
+15 ps of its budget. So the planes keep 550 ps in every grade, and the top's
+registers and channel wires the rest, 4 to 5 between the two sides:
+``dispatch_data`` in 200 and 160 ps, ``deliver_data`` out 250 and 199 ps.
+
+The other paths keep their share of the cycle:
+
+===================================================== ============ ======= =======
+Budget                                                Rule         Base    Grade
+===================================================== ============ ======= =======
+Slice ingress in, egress out (the specification's)    40%, 45%     400,    364,
+                                                                   450 ps  409 ps
+Port group ingress and egress, scan in function mode  slice + 50   450,    414,
+                                                      ps           500 ps  459 ps
+Port group ``dispatch_data`` out                      60%          600 ps  545 ps
+Port group ``deliver_data`` in                        25%          250 ps  227 ps
+Control in, status and ``deliver_free`` out           30%          300 ps  273 ps
+Resets and clock crossings, longest delay             100%         1.0 ns  909 ps
+Scan in shift mode                                    fixed        5.05 ns 5.05 ns
+===================================================== ============ ======= =======
+
+The slice's ``egress_ready`` path leaves the least. At 909 ps with 364 ps
+outside the slice, 515 ps remain for the top's port buffer and wire and the
+port group's path to its registers. The base's top took 20 ps of its 50 ps
+allowance, so the port group's 414 ps budget stands, and the margin must come
+from inside the port group: its hold buffers at FF sat on the setup path from
+``egress_ready`` (about 110 ps of them), so the grade repairs that cone as it
+repairs the result window, with fast buffers only and a 2 ps hold margin.
+
+Threshold voltage
+-----------------
+
+We set the grade's SLVT plan from the worst paths by class at its first
+placement and on its routes (first placement record of the grade), not as a
+blanket swap. Repair may not pick SLVT, and the flow swaps only these cells:
+
+- the dispatch loop's cells in both partitions, as in the base;
+- the registers that end the loop in the planes, for their shorter setup
+  (the forward half kept nothing on the routes without them);
+- in the planes, the cells of each payload path that still misses by 10 ps
+  after repair on the global routes;
+- in the port group, the cells behind ``egress_ready`` and
+  ``dispatch_result``, which take their hold repair from SLVT buffers.
+
+The top may use SLVT anywhere, as in the base. The slice's share stays near a
+tenth of its cells, against the 35% limit.
+
+Power
+-----
+
+Dynamic power rises with the clock, about 10%, and the SLVT cells add
+leakage. The SRAMs count 2.2 mW each for static IR drop, and the drop is still
+shared as 1% for each partition and 2% for the top. The port group's drop was
+0.89% in the base, which scales to about 0.98% before the added leakage, so
+its grid is checked at the grade's first layout. The figures of each level
+against the base are in the grade's release record.
 
 Protocol models
 ===============

@@ -60,6 +60,17 @@ Run                            Level        Stage reached  WNS (ps)  TNS (ps)  H
 ``release_1_0_1`` revision B   top          sign-off       +55.1 (1) 0         +6.9    \-            0     3,420 + blocks   d7b8810
 ``release_1_0_1`` flat timing  slice A      sign-off's RC  +44.4     0         +11.6   \-            \-    \-               d7b8810
 ``release_1_0_1`` flat timing  slice A, B   hand-off views +57.2     0         +8.4    \-            \-    \-               d7b8810
+``grade_1100_first_placement`` port group   detailed place +42.9     0         \-      \-            \-    32,089 cells     0a00794
+``grade_1100_first_placement`` planes       detailed place -83.0     -64,934   \-      \-            \-    23,153 cells     0a00794
+``grade_1100_first_placement`` planes       final layout   +13.9     0         +10.1   \-            0     22,840 cells     debfbea
+``grade_1100_first_placement`` port group   ir only        \-        \-        \-      \-            \-    1.06% to 0.33%   debfbea
+``top_hold_buffers``           top          final layout   \-        \-        +11.0   \-            \-    23,084 cells     f7ca2dd
+``release_1_1`` base, A and B  all levels   sign-off       (3)       \-        \-      \-            0     (3)              debfbea
+``release_1_1`` grade          port group   sign-off       +10.3 (1) 0         +4.4    \-            0     7,172 + 8 SRAMs  debfbea
+``release_1_1`` grade          planes       sign-off       +9.4 (1)  0         +9.9    \-            0     2,710            debfbea
+``release_1_1`` grade          top          sign-off       +8.5 (1)  0         +10.0   \-            0     3,577 + blocks   debfbea
+``release_1_1`` flat timing    slice grade  sign-off's RC  -2.7      -2.7      +9.9    \-            \-    \-               debfbea
+``release_1_1`` flat timing    slice grade  hand-off views +10.5     0         +10.1   \-            \-    \-               c1d5f1d
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 
 Records, each under its own title beside this table:
@@ -95,4 +106,14 @@ Records, each under its own title beside this table:
   hand-off's shape check, revision B's priority path and ECO counts, and the
   whole sign-off of both revisions again.
 
-(1) Sign-off's own figure. (2) Only the checks named in the record.
+- 1100 MHz grade, first placement: the grade's levels placed and laid out
+  at 909 ps, the budgets re-derived from flat timing, the threshold plan by
+  class, the ``egress_ready`` path and the port group's drop.
+- Top hold buffers: why the top lost 924 hold buffers between releases 1.0
+  and 1.0.1, and that the grade's top has the same cause.
+- Release 1.1 (commit debfbea): the 1100 MHz grade through the whole
+  sign-off beside both revisions of the base, and the grade against the
+  base.
+
+(1) Sign-off's own figure. (2) Only the checks named in the record. (3) Every
+figure as in release 1.0.1's rows, from the same layouts.
