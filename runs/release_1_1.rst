@@ -195,5 +195,12 @@ What failed or went unchecked
 - The grade's mutant draws catch 28 of 30 at each level, as the base's do;
   the two survivors of each draw are not proved equivalent, and we did not
   compare them with the base's survivors.
+- Three bad inputs of the project's checks had stopped matching what they
+  edit, so those cases could not fail: two hand-off SDC cases (after the
+  SDCs took their budgets from the period, found by ``make handoff-cases``
+  on this build) and the targets script's wide channel case (the top's
+  placement of an earlier floorplan). All three were rewritten (commits
+  b22ac0e and 94dc62d) and every case of ``make handoff-cases`` and
+  ``make signoff-scripts-cases`` then failed as it must on this build.
 - No run was made with ``--release``.
 - The global-route overflow of this run was not read.
