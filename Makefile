@@ -292,8 +292,8 @@ endif
 # make signoff builds and judges every grade after the base, each in its own
 # make, whose sign-off runs take their turn with the base's.
 ifeq ($(GRADE),)
-grade-%:
-	$(MAKE) --no-print-directory GRADE=$(firstword $(subst -, ,$*)) $(subst $(firstword $(subst -, ,$*))-,,$*)
+grade-%-signoff:
+	$(MAKE) --no-print-directory GRADE=$* signoff
 
 signoff: $(foreach grade,$(GRADES),grade-$(grade)-signoff)
 endif
