@@ -39,9 +39,9 @@ of M4 tracks.
 Port group size
 ---------------
 
-We sized the port group from its synthesis. Its standard cells and taps take
+The port group is sized from its synthesis. Its standard cells and taps take
 5,360 um2 at the floorplan, and the scan flops, port buffers and placement
-repair bring them to 6,500 um2. The eight SRAMs take 12,449 um2. We aim at 54%
+repair bring them to 6,500 um2. The eight SRAMs take 12,449 um2. The target is 54%
 at the end of placement, because the clock tree and the hold buffers at the
 SRAM inputs add about two points, so the port group needs about 35,100 um2 of
 core to end at 56%. Once the SRAMs were clocked ahead of their writers (port
@@ -98,7 +98,7 @@ Keep-outs and hold-buffer room
 Rows stop 1.08 um short of an SRAM's sides and 0.54 um short of its ends.
 Beside each pin edge a soft placement blockage keeps room for hold buffers,
 which the SRAM inputs need at the fast corner (50 ps of hold against a flop's
-clock-to-output). We allow five BUFx2 buffers for each of the 264 inputs at
+clock-to-output). Five BUFx2 buffers are allowed for each of the 264 inputs at
 60% fill over the SRAM's 46.8 um height, which gives a strip 3.456 um wide.
 Global placement leaves the strip empty and later repair may fill it.
 
@@ -167,8 +167,8 @@ elements on the side of their own column, only the 16 links of stage 3 in
 each plane need to cross the midline.
 
 Timing-driven placement puts the registers of both stages (192 in all) within
-about 45 um of the midline, with their logic around them. We also tried to
-hold them in a fence on the midline. A strip 12 um wide cost the forward half
+about 45 um of the midline, with their logic around them. A trial also
+held them in a fence on the midline. A strip 12 um wide cost the forward half
 of the loop 22 ps at placement (-4.5 against +17.6 ps), and one 100 um wide
 cost 59 ps. The planes therefore go without a fence. The routed forward half
 has +27.6 ps at SS with the 200 ps reserve for the next revision kept in its
@@ -178,8 +178,8 @@ Band height
 -----------
 
 The planes' cells take only about 1,400 um2 with their taps, so 54% would
-make the band 7.6 um high (20 rows). We placed the full planes partition and
-routed it globally at that height and at three heights near the
+make the band 7.6 um high (20 rows). The full planes partition was placed and
+routed globally at that height and at three heights near the
 architecture's estimate of 90 um:
 
 ============= ============= ============ =================== ================ ===========
@@ -228,8 +228,8 @@ Lower bound of the band height
 
 The last stage of each plane resolves destination bit 2, so each of its
 eight elements joins one west link (ports 0 to 3 and 8 to 11) with one east
-link. We count from the RTL (``swf_plane`` and ``swf_banyan_element``) the
-wires that must cross the vertical midline however the element is placed.
+link. The wires that must cross the vertical midline however the element is
+placed are counted from the RTL (``swf_plane`` and ``swf_banyan_element``).
 For each link and direction:
 
 - 33 payload bits (32 data and the valid bit), because either output word can
@@ -290,7 +290,7 @@ order or layer choice inside the band can change it.
 Lower bound of the slice outline
 ================================
 
-The band bound above holds for the present arrangement. Here we ask whether
+The band bound above holds for the present arrangement. This section asks whether
 another arrangement of the five partitions could give a smaller slice. The
 figures below are a bound derived by calculation from the design's own
 numbers (the partition outlines and pin counts, the wire counts of the RTL
@@ -420,10 +420,10 @@ and the band smaller. With the band at 45.3 um and the outline at 1.1 to 1,
 the best is a group of about 216 x 166 um and a slice of 447.2 x 406.5 um,
 181,800 um2. The goal would need a group of about 208 x 171 um and a band of
 at most 20.2 um, while with every track of the band filled and the channels'
-396 wires the band is still at least 32.4 um. We did not check such a group
+396 wires the band is still at least 32.4 um. Such a group was not checked
 against its SRAM columns and pin orders.
 
-We also did not count wires that the top could take around a port group, up
+Also not counted are the wires that the top could take around a port group, up
 a vertical channel or over a port group on M7 into an edge margin, and back.
 Each takes two tracks of a 9.96 um vertical channel, where the ring, status
 and slot logic stand, or about 300 um of M7 and a margin track beside the

@@ -56,7 +56,7 @@ File                                   Contents
   ``g_plane[0].u_plane.g_stage[0].g_element[0].u_element/route_cross$_SDFFE_PP0P_``).
 - The kit has one set of extraction rules, so each level has one extraction,
   and its three corner files are links to the same file. Read the top's SPEF
-  at the top and each partition's under its instances, as our flat timing
+  at the top and each partition's under its instances, as the flat timing
   does::
 
     read_spef swf_slice_SS.spef

@@ -510,7 +510,7 @@ The requirements estimate the slice at about 119,000 placed cells, for three
 planes. At four planes the layout of release 1.0.1 places 188,506 cells, as
 sign-off counts them (without taps, fill and SRAMs). Logic and registers are
 those of the function, and the rest is what the layout adds for timing, test
-and the clock. We plan each level at its laid-out count by kind (cell counts
+and the clock. Each level is planned at its laid-out count by kind (cell counts
 record, release 1.0.1 of commit d7b8810):
 
 =============================== ========== ======= ======= ========
@@ -558,7 +558,7 @@ Timing budgets
 The slice is timed in three parts: the port groups, the planes and the top
 between them. Each partition is closed alone against input and output delays on
 its ports, and the top is closed against the partitions' timing views. The
-delays below are what we give each level's constraints in ``constraints/``,
+delays below are those given to each level's constraints in ``constraints/``,
 at the base's 1,000 ps. The constraints derive them from the period, and
 section The 1100 MHz grade gives the rules and the grade's figures.
 
@@ -574,7 +574,7 @@ Dispatch loop
 -------------
 
 The attempt and its result form a loop of two cycles across both partition
-boundaries. We split each half of the loop as follows.
+boundaries. Each half of the loop is split as follows.
 
 ============================== ======== =========== ======== ===============
 Half                           Port     Top wires   Planes   Reserve
@@ -589,8 +589,8 @@ Backward, in t = 2p+1          250 ps   120 ps      630 ps
   wires take 120 ps, which holds for the forward wiring of about 270 um that the
   floorplan keeps by placing the west-east exchange at the band's midline.
 - The planes see the attempt 320 ps after the edge. The next revision adds one
-  gate to each of the four stages, about 180 ps at SS, so we keep 200 ps of the
-  planes' 680 ps free. The planes' input delay on ``dispatch_active`` and
+  gate to each of the four stages, about 180 ps at SS, so 200 ps of the
+  planes' 680 ps is kept free. The planes' input delay on ``dispatch_active`` and
   ``dispatch_dest`` is therefore 320 + 200 = 520 ps, and the four stages, the
   route state and the last-stage registers have 480 ps. Revision B spends the
   reserve: its planes take the attempt with an input delay of 320 ps, and the
@@ -602,7 +602,7 @@ Backward, in t = 2p+1          250 ps   120 ps      630 ps
   register.
 - The port group's 250 ps include the hold padding on its result inputs at FF,
   which costs setup at SS. With 230 ps the routed port group missed by 3 ps
-  while the planes kept more than 80 ps on this half, so we moved 20 ps from
+  while the planes kept more than 80 ps on this half, so 20 ps was moved from
   the planes' share to the port group's.
 
 Payload and control
@@ -631,7 +631,7 @@ Path                                         Launched by  Captured by Delay
   into the planes and 250 ps into the port groups cover a register's
   clock-to-output and the channel wire.
 - ``deliver_free`` is registered at t = 11 and read in the planes' last stage
-  several cycles later, but we time it as a single cycle with 300 ps outside,
+  several cycles later, but it is timed as a single cycle with 300 ps outside,
   like the other control signals between levels.
 
 Slice ports
@@ -674,8 +674,8 @@ Clock crossings
 Every path between ``ring_clk`` and ``clk`` ends in a two-flop synchronizer or
 in data that a synchronized handshake qualifies. These are the enable
 synchronizers, the request and acknowledge of the four-phase status copy with
-its holding register and clear bits, and the reset synchronizers. We bound
-each such path to one core period, which is the sign-off's longest allowed
+its holding register and clear bits, and the reset synchronizers. Each such
+path is bounded to one core period, which is the sign-off's longest allowed
 maximum delay, without clock latency and without a hold check.
 
 The 1100 MHz grade
@@ -705,7 +705,7 @@ Budgets
 
 Every SDC takes the core period from ``CORE_PERIOD_PS`` (1,000 ps when unset),
 and every budget below is derived from it, so the base's constraints read
-exactly as before. We checked that by writing out the constraints of each base
+exactly as before. This was checked by writing out the constraints of each base
 level and mode, as the router reads them, before and after the change: they
 are identical, revision B's included.
 
@@ -763,7 +763,7 @@ repairs the result window, with fast buffers only and a 2 ps hold margin.
 Threshold voltage
 -----------------
 
-We set the grade's SLVT plan from the worst paths by class at its first
+The grade's SLVT plan is set from the worst paths by class at its first
 placement and on its routes (first placement record of the grade), not as a
 blanket swap. Repair may not pick SLVT, and the flow swaps only these cells:
 
@@ -793,7 +793,7 @@ Protocol models
 
 Dispatch is a protocol between the dispatchers, the planes and the egress
 queues, and keeping cells owned, whole and in order through it is the main job
-of the slice. We checked it before the RTL with two Murphi models in
+of the slice. It was checked before the RTL with two Murphi models in
 ``model/murphi``. The message model follows every message of the protocol at a
 small size. The pipeline model follows one port's dispatcher and ingress queue
 cycle by cycle over the slot. ``make model`` translates each model with rumur
@@ -948,13 +948,13 @@ The model checks the following:
 
 The queue is cut from 32 entries to 8. The depth enters only the wrap of the
 entry number and the full-queue rules, and eight entries let four candidates
-leave in one slot with cells still queued behind them. We ran the model once
-at 32 entries as well.
+leave in one slot with cells still queued behind them. The model also ran once
+at 32 entries.
 
 Decisions
 ^^^^^^^^^
 
-The specification leaves some details open, and we chose as follows.
+The specification leaves some details open, and they are settled as follows.
 
 - The header flops of an entry are written in the cycle in which its word 0 is
   written. A partial cell that is discarded, and a cell with the active bit
@@ -1030,7 +1030,7 @@ there, so port 0 wins. Every cell carries its own label and payload, so a case
 can see which cell arrived and whether its words 8 to 15 belong to it.
 
 Several cases need more than one candidate at one ingress port, although a port
-accepts one cell a slot. We get that backlog by holding the egress port of the
+accepts one cell a slot. That backlog comes from holding the egress port of the
 port's head full (its ``egress_ready`` low) while the cells behind it arrive,
 and then letting that egress port drain one cell, so that its ``deliver_free``
 is 1 at the next t = 11.
@@ -1108,7 +1108,7 @@ Findings on the specification
 - The word-1 address sets how early the free may come. With the entry found
   from the head, as chosen above, the free must follow the last read at t = 14.
   With the entry number kept for each plane instead, data would be safe with an
-  earlier free. We ran the pipeline model at four entries with that change,
+  earlier free. The pipeline model ran at four entries with that change,
   without the free check, and with stale data left in freed entries. It found
   no overwrite with the free at the end of t = 9, 11, 13 or 15. With the free at
   the end of t = 8, a new cell's word 0 is written at t = 13 into the entry of a
@@ -1119,10 +1119,10 @@ Findings on the specification
 - The specification does not say whether ``deliver_free``, registered at the end
   of t = 11, counts an entry freed by a drain read in that same cycle. The
   ports show the difference, since one more or one less cell is delivered in the
-  next slot. We propose that it counts the occupancy held in t = 11, so that
+  next slot. This note proposes that it counts the occupancy held in t = 11, so that
   the entry counts as occupied, and that the specification says so (case 12).
 - The specification leaves open the admission credit after a core reset (case
-  13) and when the header flops are written. Our choices are listed above.
+  13) and when the header flops are written. The choices made are listed above.
 - Neither revision promises that a waiting head eventually leaves under
   sustained many-to-one traffic (cases 10 and 11). The table of meeting
   requests in the interface notes should say that a lower input can wait for as

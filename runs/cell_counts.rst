@@ -3,9 +3,9 @@ Cell counts
 ===========
 
 The slice places 201,266 cells, against about 119,000 in the requirements'
-estimate for three planes and 133,905 in the synthesized netlists. We counted
-every level's final cells by kind to see where the growth comes from, and
-tried one change that takes out its largest single kind, the hold buffers at
+estimate for three planes and 133,905 in the synthesized netlists. This record
+counts every level's final cells by kind to see where the growth comes from,
+and tries one change that takes out its largest single kind, the hold buffers at
 the SRAM inputs.
 
 Counts by kind
@@ -90,7 +90,7 @@ every input a hold of 50 ps and a setup of 50 ps against ``clk``, and
 register leaf nearest it, and there the SRAMs are clocked 10 to 22 ps after
 the registers' mean arrival, at SS and at FF alike. An earlier capture clock
 eases hold at the SRAM inputs and costs setup there, and the read path gains
-what the write path loses, so we clocked the SRAMs about the hold time ahead.
+what the write path loses, so the SRAMs were clocked about the hold time ahead.
 
 The change (``flow/cts.tcl``, under the new setting ``clock.sram_lead``,
 0 by default) gives each SRAM a BUFx12 of its own beside its clock pin and
@@ -111,8 +111,8 @@ lead ahead of the registers' mean at FF. Two earlier forms failed:
 
 Each trial was built from the same netlist in ``build/sram_clock/TRIAL``
 (``make LAYOUT_THREADS=3 sram-clock-lead0 sram-clock-lead50``). Timing is the
-flow's own: the stage logs, the final reports, and a session of our own on
-each stage's database with sign-off's function-mode constraints (placement
+flow's own: the stage logs, the final reports, and a separate timing session
+on each stage's database with sign-off's function-mode constraints (placement
 estimates after the tree, global-route estimates, extracted wires at the end)
 for the SRAM pins. The SRAM pin figures are the worst over all eight SRAMs,
 and rest on the SRAM's typical view, so they are estimates.
@@ -157,7 +157,7 @@ Outline at 56%
 With the clock lead the port group's cells, taps and SRAMs take 19,499 um2, which
 at 56% needs 34,820 um2 of core. The core height stays at 147.69 um for the
 SRAM columns, so the core narrows to 4,366 sites (235.76 um), a die 237.96 um
-wide. Cells rise in a denser core, so we tried 4,368 sites, a die of
+wide. Cells rise in a denser core, so 4,368 sites were tried, a die of
 238.056 x 150.024 um (35,714 um2, under the 36,100 um2 goal):
 
 =================================== =============== =============== ===============
@@ -272,5 +272,5 @@ placed cells, whole slice                189,426      188,506
 ======================================== ============ ==============
 
 Hold repair at the top placed 924 fewer buffers than in release 1.0, and the
-top's hold at FF came out 3.5 ps lower (+6.9 ps, release 1.0.1 record). We
-did not trace why the new placement needed fewer of them.
+top's hold at FF came out 3.5 ps lower (+6.9 ps, release 1.0.1 record). Why
+the new placement needed fewer of them was not traced.

@@ -37,8 +37,8 @@ top        495.960 x 419.976   92% (1)     -10.8     -20.1     2.5%
 Planes band
 ===========
 
-About 2,180 wires of the four planes cross the band's vertical midline. We
-ran global routing of the planes at four band heights, with the same pins
+About 2,180 wires of the four planes cross the band's vertical midline. Global
+routing of the planes ran at four band heights, with the same pins
 and stage order:
 
 =========== =========== ========= =================== ===============
@@ -54,7 +54,7 @@ Band (um)   Utilization WNS (ps)  Overflow (tracks)   Busiest gcell
 
 At 7.6 um about 150 horizontal tracks meet 2,180 crossing wires, and global
 routing cannot converge. From 75 um the overflow is small, and at 90 um only
-four tracks remain over, which detailed routing can absorb. We keep the band
+four tracks remain over, which detailed routing can absorb. The band stays
 at 90 um. The planes' 54% utilization target is therefore missed at 5.5%, and
 stands in the pending list with this cause: the band's height is set by the
 wires that cross its midline, not by its cells. Pictures of the two ends are

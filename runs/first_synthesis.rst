@@ -2,8 +2,8 @@
 First synthesis
 ===============
 
-We synthesized every level at full size from the RTL at commit df45864, at the
-SS corner against each level's function-mode constraints, with ideal clocks
+Every level was synthesized at full size from the RTL at commit df45864, at
+the SS corner against each level's function-mode constraints, with ideal clocks
 and 90 ps of setup uncertainty in place of the 30 ps that sign-off uses. The
 extra margin is the synthesis script's, and keeps room for the wires that
 placement adds. Each level took under a minute on four threads

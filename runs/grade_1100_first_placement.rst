@@ -69,7 +69,7 @@ Threshold voltage by class
 
 With those budgets the planes' final layout missed by 13.6 ps on the payload
 (48 endpoints) and by 2.1 ps on the forward half, whose cells were already
-SLVT. We then tried, one run each:
+SLVT. The following were then tried, one run each:
 
 ================================================ =========== ========= ========= =======
 Run (planes, final, SS)                          Forward     Backward  Payload   SLVT
@@ -155,8 +155,8 @@ Sign-off's voltage map (``ir/VSS.voltage.csv``, binned 20 x 25 um) puts every
 hot spot at an SRAM column's pin edge, where the two SRAMs of a column meet
 (y = 75 um): 5.7, 7.3, 7.5 and 7.4 mV, against at most 2.7 mV elsewhere. Each
 holds the SRAMs' two clock buffers (BUFx12f), which share one VSS rail. The
-rails there end at the SRAM halo, so we took them to be fed by an M5 strap on
-one side only; we did not trace the current. The grade halves the port group's M5 strap pitch to 2.7 um in the same
+rails there end at the SRAM halo, so they are taken to be fed by an M5 strap on
+one side only. The current was not traced. The grade halves the port group's M5 strap pitch to 2.7 um in the same
 footprint, so that a strap pair stands within 1.35 um of every rail end.
 ``signoff run --only ir`` on that layout then gave 0.33% on VSS (2.31 mV at
 ``clkbuf_sram_6``) and 0.29% on VDD, and the layout routed with no

@@ -5,7 +5,7 @@ Hot spot at overload
 Revision A resolves every conflict at a banyan element for the upper input.
 Revision B swaps each plane's priority at every setup, so that the lower input
 wins in the plane's odd-numbered attempts after a core reset (revision B
-priority, in the specification). We drove both revisions with a hot spot at
+priority, in the specification). Both revisions were driven with a hot spot at
 overload, in the testbench on the RTL and in the reference model, to record
 which ingress ports get the bandwidth of the hot egress port.
 
@@ -119,7 +119,7 @@ revision on a ``revision`` line before the trace, and the replay takes the
 model's revision from it.
 
 Sign-off's checks ``lock,design,bench`` (``-j 2``) ran as follows. The
-design file does not list ``+test=hotspot_share`` yet, so we also ran copies
+design file does not list ``+test=hotspot_share`` yet, so sign-off also ran on copies
 whose design file adds it as the twelfth run. In the copies, sign-off found no
 locked limits to compare with, so lock was not applicable.
 
@@ -149,7 +149,7 @@ Checks seen to fail
 - The revision-B bench (a copy with only the bench patch) on the revision-A
   RTL failed all 12 runs, also from cycle 117.
 - The share comparison fails by itself as well. Its errors fell beyond the 40
-  that the bench prints, so we saw them once in a scratch copy with the print
+  that the bench prints, so they were read once in a scratch copy with the print
   limit raised::
 
       ERROR cycle 10227: hot spot share: ingress 1 has 500 cells at egress 5, model 87

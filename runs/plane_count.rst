@@ -2,7 +2,7 @@
 Plane count
 ===========
 
-We ran the reference model of the slice at three and four planes to set
+The reference model of the slice ran at three and four planes to set
 ``PLANES``. The model is cycle-accurate at the slice's ports, so the figures
 include the ingress framing and admission credit, the egress-full gate and the
 64-bit drain as well as the planes. The design review (O1) expected port 15 to

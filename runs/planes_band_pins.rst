@@ -29,7 +29,7 @@ M6 straps cross the midline), about 420 in all and 255 of them on M4 and M6.
 In the routed top of the third layout, 136 nets cross the midline in the south
 channel and 150 in the north channel, and up to 200 near the corner where the
 partitions' control pins are (x = 230 to 240 um). M2 also serves the pin
-access of the payload registers, so we count it only as a reserve. A channel
+access of the payload registers, so it counts only as a reserve. A channel
 can therefore take about 150 wires on M4 and M6 alone, and about 270 with
 M2, which is four to eight links. The two channels together carry 264 to 462
 wires.
@@ -62,7 +62,7 @@ puts them at the mirror image of their column instead, which was the first
 try. Without crossed links the pin files of both partitions are the same,
 byte for byte, as those of the third layout.
 
-We crossed the links of the ports next to the midline, 3 and 4 on the north
+The crossed links are those of the ports next to the midline, 3 and 4 on the north
 edge and 11 and 12 on the south edge, because their wires in the top are the
 shortest (20 to 70 um). The twelve links of planes 0 to 2 of these four ports
 are 396 wires, 198 in each channel, near the top of the estimate. Plane 3's
@@ -117,7 +117,7 @@ and ``planes_band_pins_cross12_66.png`` in ``runs/pictures``, drawn by
 Detailed routing
 ================
 
-Since the overflow could not rank the heights, we took the planes through
+Since the overflow could not rank the heights, the planes went through
 detailed routing at 66, 60, 54 and 48 um. Every one but base48 ended with no
 violation:
 
@@ -146,7 +146,7 @@ router starts from 3,732 violations instead of 4,966 and needs six passes
 instead of ten, the last four of base54 on a single violation. At 48 um the
 crossed links route from 12,830 tracks over, and without them the global
 route keeps 59,954 and the detailed router still had 18 violations after
-eleven passes, when we stopped it.
+eleven passes, when the run was stopped.
 
 Top
 ===

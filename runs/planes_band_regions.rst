@@ -3,9 +3,9 @@ Planes band regions
 ===================
 
 The band study showed that from 75 um up the planes overflowed global
-routing only in a few gcells beside the midline. We tried to spread the
-last stage's midline crossings over the band's whole height with placement
-regions, read the congestion map of each run, and put each fix into the next
+routing only in a few gcells beside the midline. The runs below tried to spread
+the last stage's midline crossings over the band's whole height with placement
+regions, and each fix drawn from a run's congestion map went into the next
 run. Every run took the planes' netlist synthesized at commit 3389e5e through the flow up
 to the global route after the clock tree and its repair, on three threads,
 each in its own folder under ``build/band_regions/`` (rules in
@@ -41,12 +41,12 @@ Slabs for whole planes
 
 Every stage carries about as many wires across a column of the band as the
 last stage carries across the midline, because at any cut between the ports
-and the middle each link passes its words inward and outward once. We gave
+and the middle each link passes its words inward and outward once. A trial gave
 each plane a slab of a quarter of the core's height, with cells given to a
 plane by their wiring to its registers and ports (11,497 cells, and 564
 shared cells left free). That was
 worse again at 66.96 um: 1,083 tracks, the overflow in plane 0's slab, and
--67 ps of setup at global route. We dropped the slabs.
+-67 ps of setup at global route. The slabs were dropped.
 
 Paired stripes
 ==============
@@ -59,7 +59,7 @@ this gave 42 tracks against 51 with the first order. The map
 the stripes' edges. What was left sat in the gcell columns of the M5 straps,
 at x = 194.8, 238.0, 248.8 and 270.4 um and near the north pins. Those gcells
 have a capacity of 18 to 22 tracks, where an open gcell away from the straps
-has 24. We take this to be the via stacks from the M2 rails up to each strap
+has 24. This is taken to be the via stacks from the M2 rails up to each strap
 pair, which take M4 tracks in the strap's column:
 
 .. code-block:: text
@@ -72,7 +72,7 @@ Strap columns
 =============
 
 Every crossing wire passes through the strap columns near the midline, where
-the cells' pin wiring then takes what the vias leave. We kept the cells out
+the cells' pin wiring then takes what the vias leave. The cells were kept out
 of a column 0.3 um wider than each strap pair on either side, with a hard
 blockage, or a soft one where a tap or end cap stands under it (2 of 46
 columns). At 77.76 um this cut the overflow from 33 tracks to 7 with the
@@ -125,8 +125,8 @@ and the strap columns near the top overflow again (43 tracks). The release floor
 overflow above, as there, lies within the 25% that the layer adjustment holds
 back, and the router reports free tracks in every gcell concerned.
 
-We carried the band of 77.76 um with the stripes and all strap columns
-blocked through detailed routing, the post-route repair and fill
+The band of 77.76 um with the stripes and all strap columns blocked was
+carried through detailed routing, the post-route repair and fill
 (``make band-regions-layout``, folder ``straps_h77.76``). Timing is the
 flow's own, on extracted wires, one session for each mode and corner:
 

@@ -2,7 +2,7 @@
 First sign-off of the planes
 =============================
 
-We ran the whole sign-off on the planes partition (``signoff run
+The whole sign-off ran on the planes partition (``signoff run
 signoff/swf_planes.toml -j 4``, 58 minutes, from 09:10) on its first routed
 layout. The layout came from the flow in the working tree of that hour, whose
 clock tree, routing and fill stages were committed later, on the RTL of

@@ -2,7 +2,7 @@
 First sign-off of the port group
 =================================
 
-We ran the whole sign-off on the port group (``signoff run
+The whole sign-off ran on the port group (``signoff run
 signoff/swf_port_group.toml -j 5``, 49 minutes, from 10:33) on a copy of its
 first routed layout taken at 10:33 (``-D layout=...``), so that the flow could
 go on writing its own folder. The layout came from the flow in the working

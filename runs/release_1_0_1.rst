@@ -8,7 +8,7 @@ partitions' layouts and revision B's ECO are those of release 1.0. The top
 was placed, routed and signed off again, because its rows now start one row
 inside the die, and revision B's slice was judged again against it.
 
-We built both revisions with one ``make -k -j 3 signoff LAYOUT_THREADS=4``
+Both revisions were built with one ``make -k -j 3 signoff LAYOUT_THREADS=4``
 from a clean clone of commit d7b8810, with each sign-off run as ``signoff
 run -j 6 --record`` under a lock, so that only one ran at a time. It took
 137 minutes and ended with exit 0. ``make -k handoff HANDOFF_THREADS=4``,

@@ -9,7 +9,7 @@ the port group's grid (specification, section The 1100 MHz grade; grade's
 first placement record). The base's RTL and its effective constraints did
 not change, and neither did its layouts.
 
-We built the base, revision B and the grade with one ``make -k -j 3 signoff
+The base, revision B and the grade were built with one ``make -k -j 3 signoff
 LAYOUT_THREADS=4`` from a clean clone of commit debfbea, with each sign-off run
 as ``signoff run -j 8 --record`` under a lock, so that only one ran at a time.
 The grade is built inside it by ``make GRADE=1100 signoff``. It took 167
@@ -193,8 +193,8 @@ What failed or went unchecked
   planes' utilization row of the targets script stays pending in both
   grades.
 - The grade's mutant draws catch 28 of 30 at each level, as the base's do;
-  the two survivors of each draw are not proved equivalent, and we did not
-  compare them with the base's survivors.
+  the two survivors of each draw are not proved equivalent, and they were not
+  compared with the base's survivors.
 - Three bad inputs of the project's checks had stopped matching what they
   edit, so those cases could not fail: two hand-off SDC cases (after the
   SDCs took their budgets from the period, found by ``make handoff-cases``

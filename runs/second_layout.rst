@@ -2,13 +2,13 @@
 Second layout
 =============
 
-After the two first sign-off runs we rebuilt every level with the fixes that
+After the two first sign-off runs every level was rebuilt with the fixes that
 they called for (commit 4629992): the stitch that removes the tied scan
 outputs' orphan nets, and scan-enable nets named apart from their buffers.
 The content stamps redid every stage from the scan stitch on. Both partitions
 took about eight minutes together on four threads each, and the top five.
 
-We then ran the checks that the fixes touch on copies of the partitions'
+The checks that the fixes touch then ran on copies of the partitions'
 layouts (``--only structure,equiv,rtl,crossings,slack,parasitics,electrical,routing,lvs``,
 about 11 minutes each, side by side). Gate-level runs and mutants of the port
 group were run again on the layout of the first run after the bench's fixes

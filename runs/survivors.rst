@@ -14,7 +14,7 @@ on a proof.
 Mutants
 =======
 
-We ran the mutant check alone at each level, on the RTL of commit 3389e5e::
+The mutant check ran alone at each level, on the RTL of commit 3389e5e::
 
     signoff run signoff/LEVEL.toml --only mutants --out build/survivors/probe_LEVEL -j 2
 
@@ -35,7 +35,7 @@ Sign-off flattens the level, mutates one bit in one instance, and for the
 partitions runs the slice's bench with the mutated partition in place of
 ``u_port_group_0`` or ``u_planes`` only. ``mutants/mutants.csv`` names the
 instance and the change. Where it names a loop variable (the planes' egress
-counts) we read the mutated netlist beside it to find the port. Each patch in
+counts) the port was found by reading the mutated netlist beside it. Each patch in
 ``tests/cases/survivors`` adds a parameter that turns the change on in exactly
 that instance, so the other fifteen ports keep the unmutated logic.
 
@@ -169,7 +169,7 @@ port group's or the planes' own pins the results and the slot phase are
 free, and there the mutants do change outputs, which is why sign-off's own
 proofs left them as survivors.
 
-We gave the equivalence checker the reference of the slice's RTL against the
+The equivalence checker was given the reference of the slice's RTL against the
 synthesized mutant slice of ``port_group_24``, from a reset of 8 clock ticks
 with every input free after it, registers free to pair, both clocks, and the
 scan enables at 0. The first two attempts ran from a job written by hand in

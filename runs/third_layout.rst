@@ -4,8 +4,8 @@ Third layout
 
 The second layout left the port group 2.3 ps short on the loop's backward
 half, and a read of the top's placed DEF showed that its chains through the
-port groups were not chains at all. We fixed both, rebuilt every level from
-synthesis in a clean checkout and ran the whole sign-off on each. The top's
+port groups were not chains at all. Both were fixed, every level was rebuilt
+from synthesis in a clean checkout, and the whole sign-off ran on each. The top's
 first run then failed on its static drop and on the scan enable's clock
 crossings, which the sections on each mend, and a last clean run took every
 level from an empty build folder through sign-off.
@@ -16,7 +16,7 @@ Loop budget
 The port group's two failing endpoints ran from ``dispatch_result`` to a
 result register, through the 2:1 select and the SLVT hold buffers that the
 result inputs need at FF. The planes kept more than 80 ps on the same half, so
-we moved 20 ps of it (commit 13853b4). The port group's result inputs now
+20 ps of it was moved (commit 13853b4). The port group's result inputs now
 arrive at 750 ps and the planes' result outputs leave at 370 ps, in the
 specification's budget table, both levels' SDCs and their sign-off port
 budgets.
@@ -137,7 +137,7 @@ The same runs failed the constrained check in shift mode:
 budget against each. Each pairing across the asynchronous clocks is then a
 crossing, and sign-off wants every crossing bounded by a maximum delay of at
 most 1 ns, which a 5 ns input delay cannot meet. The SDC had cut those
-pairings, which sign-off counts as unbounded. We tried to time ``scan_en`` as
+pairings, which sign-off counts as unbounded. A trial timed ``scan_en`` as
 an asynchronous input bounded to 1 ns from its pin, like the resets. That
 missed by 2.2 ns at SS: the top's enable tree took 1.85 ns to the port group's
 pin, and the port group's view asked 1.37 ns more, both built for the 5 ns

@@ -5,10 +5,10 @@ Top hold buffers, release 1.0 against 1.0.1
 Between release 1.0 (commit f7ca2dd) and release 1.0.1 (commit d7b8810) the
 top's placed cells fell from 23,084 to 22,164 and its hold at FF from
 +10.4 ps to +6.9 ps. The only intended change to the top was that its rows
-start one row inside the die. We traced the difference in the base and in the
-1100 MHz grade.
+start one row inside the die. This record traces the difference in the base and
+in the 1100 MHz grade.
 
-We rebuilt release 1.0's top from a clean checkout of f7ca2dd (23,084 placed
+Release 1.0's top was rebuilt from a clean checkout of f7ca2dd (23,084 placed
 cells, every row of the cell kinds as in the cell counts record) and compared
 it with the release 1.0.1 build. The partition views and DEFs of both are
 byte for byte the same, and the top's settings differ only in
