@@ -13,3 +13,13 @@ proc router_settings {} {
     set_opt_config -area_per_period $::cfg(repair.area_per_period)
   }
 }
+
+# By default the router's hold repair also pads ends that meet the margin
+# narrowly. A level whose settings ask for it pads only the ends under the
+# margin.
+proc hold_options {} {
+  if {[info exists ::cfg(repair.hold_only_failing)] && $::cfg(repair.hold_only_failing)} {
+    return [list -hold_missed_only]
+  }
+  return {}
+}
