@@ -83,7 +83,10 @@ proc class_ends {sets delay} {
 file mkdir [layout_output reports]
 set summary [open [layout_output reports/classes_${stage}_$corner.tsv] w]
 puts $summary "class\tendpoints\tsetup_wns_ps\tsetup_tns_ps\tviolating\thold_wns_ps"
+set ten_worst [open [layout_output reports/classes_${stage}_${corner}_worst.tsv] w]
+puts $ten_worst "class\tslack_ps\tstartpoint\tendpoint"
 foreach {name sets} $classes {
+  set class_paths {}
   set worst {}
   set total 0.0
   set violating 0
@@ -92,6 +95,7 @@ foreach {name sets} $classes {
   foreach end [class_ends $sets max] {
     set slack [get_property $end slack]
     incr count
+    lappend class_paths [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
     if {$worst eq {} || $slack < $worst} {
       set worst $slack
       set worst_end $end
@@ -100,6 +104,9 @@ foreach {name sets} $classes {
       set total [expr {$total + $slack}]
       incr violating
     }
+  }
+  foreach path [lrange [lsort -real -index 0 $class_paths] 0 9] {
+    puts $ten_worst [format "%s\t%.1f\t%s\t%s" $name {*}$path]
   }
   set hold {}
   foreach end [class_ends $sets min] {
@@ -114,6 +121,8 @@ foreach {name sets} $classes {
     lappend worst_paths $name [get_property $worst_end startpoint] [get_property $worst_end endpoint]
   }
 }
+
+close $ten_worst
 
 # WORST PORT PATHS
 # The ten worst setup paths that start at an input or end at an output,

@@ -196,4 +196,38 @@ if {[info exists ::cfg(clock.insertion_delay)]} {
   }
 }
 
+# CLOCK WINDOW
+# Where the settings name a window, the registers that it covers must be
+# clocked within it at every corner of the session: no wider than the window,
+# and with their mean at the stated latency. The top's payload stage both
+# launches and captures the paths through the planes, and its latency against
+# the port groups' clock pins sets the hold of the paths into it.
+if {[info exists ::cfg(clock.window_registers)]} {
+  foreach scene $corners {
+    set arrivals {}
+    foreach inst [$block getInsts] {
+      if {[string match $::cfg(clock.window_registers) [$inst getName]] && [is_register [$inst getMaster]]} {
+        lappend arrivals [clock_arrival [sta::find_pin [$inst getName]/CLK] $scene]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "cts: no register matches $::cfg(clock.window_registers)"
+    }
+    set arrivals [lsort -real $arrivals]
+    set early [lindex $arrivals 0]
+    set late [lindex $arrivals end]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set stated $::cfg(clock.window_latency.$scene)
+    puts [format "cts: %d registers of %s clocked from %.1f to %.1f ps at %s, mean %.1f ps" [llength $arrivals] \
+      $::cfg(clock.window_registers) $early $late $scene $mean]
+    if {$late - $early > $::cfg(clock.window)} {
+      error [format "cts: the window at %s is %.1f ps wide, over %.1f ps" $scene [expr {$late - $early}] $::cfg(clock.window)]
+    }
+    if {abs($mean - $stated) > $::cfg(clock.window_tolerance)} {
+      error [format "cts: the window's mean at %s is %.1f ps, stated %.1f ps within %.1f ps" $scene $mean $stated \
+        $::cfg(clock.window_tolerance)]
+    }
+  }
+}
+
 save_stage cts

@@ -13,6 +13,9 @@ if {$::cfg(placement.routability)} {
   lappend options -routability_driven
 }
 global_placement {*}$options
+if {[info exists ::cfg(payload.registers)]} {
+  source $::env(FLOW_DIR)/payload_place.tcl
+}
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
@@ -23,6 +26,9 @@ buffer_ports -buffer_cell $::cfg(placement.port_buffer)
 
 # PLACEMENT WITH THE CHAINS
 global_placement -incremental {*}$options
+if {[info exists ::cfg(payload.registers)]} {
+  payload_release
+}
 estimate_parasitics -placement
 repair_design
 

@@ -76,7 +76,7 @@ $(2)/scan.odb: $(2)/stamps/scan.sha
 	$$(call layout_run,$(1),$(2),flow/scan_swap.tcl)
 
 $(eval $(call stamp_rule,$(2)/stamps/global_place.sha,$(2)/scan.odb $(call layout_common,$(1),$(2)) \
-  flow/global_place.tcl flow/scan_stitch.tcl $(if $(call is_top,$(1)),$(partition_chains))))
+  flow/global_place.tcl flow/scan_stitch.tcl $(if $(call is_top,$(1)),flow/payload_place.tcl $(partition_chains))))
 $(2)/global_place.odb: $(2)/stamps/global_place.sha
 	$$(call layout_run,$(1),$(2),flow/global_place.tcl)
 

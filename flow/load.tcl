@@ -48,6 +48,10 @@ proc tree_options {} {
 
 proc router_settings {} {
 }
+
+proc hold_options {} {
+  return {}
+}
 if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
   source $::env(ROUTER_HOOKS)
 }
@@ -251,8 +255,9 @@ proc threshold_policy {} {
 # their paths alone, and these are then padded with SLVT buffers only, to
 # their own smaller margin.
 proc repair_hold {margin} {
+  set options [list -hold_margin $margin -max_buffer_percent $::cfg(repair.hold_buffer_percent) {*}[hold_options]]
   if {![info exists ::cfg(repair.window_inputs)]} {
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $::cfg(repair.hold_buffer_percent)
+    repair_timing -hold {*}$options
     return
   }
   set cells [cone_cells $::cfg(repair.window_inputs) {}]
@@ -270,7 +275,7 @@ proc repair_hold {margin} {
   foreach net $nets {
     $net setDoNotTouch 1
   }
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $::cfg(repair.hold_buffer_percent)
+  repair_timing -hold {*}$options
   foreach net $nets {
     $net setDoNotTouch 0
   }
