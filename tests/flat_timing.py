@@ -209,6 +209,16 @@ def main():
             report.item(f"{name}/loop_{half}", setup >= need and hold >= 0.0,
                         f"setup slack {setup:.1f} ps{what}, hold slack {hold:.1f} ps, "
                         f"worst {' -> '.join(figures[f'loop_{half}_setup_ps'][1:])}")
+        setup = number(figures, "payload_setup_ps")
+        hold = number(figures, "payload_hold_ps")
+        if setup is None or hold is None:
+            report.item(f"{name}/payload", False, f"the session reported no payload path through the planes, log {log}",
+                        may_pend=False)
+        else:
+            table.append((mode, corner, "payload", setup, hold, figures["payload_setup_ps"][1:]))
+            report.item(f"{name}/payload", setup >= 0.0 and hold >= 0.0,
+                        f"setup slack {setup:.1f} ps, hold slack {hold:.1f} ps, "
+                        f"worst {' -> '.join(figures['payload_setup_ps'][1:])}")
         if arguments.priority_registers:
             count = number(figures, "priority_registers")
             setup = number(figures, "priority_setup_ps")

@@ -158,6 +158,37 @@ foreach {half from to} [list forward $attempt_clock $plane_data backward $plane_
     > $out/loop_$half.rpt
 }
 
+# PAYLOAD THROUGH THE PLANES
+# The top's payload registers launch and capture the paths through the planes'
+# payload pins. The twenty worst setup paths are listed with the clock arrival
+# at the launching register (late) and at the capturing one (early).
+set payload_pins [get_pins -quiet {u_planes/dispatch_valid* u_planes/dispatch_data*}]
+if {[llength $payload_pins] == 0} {
+  error "the planes' payload pins were not found"
+}
+foreach {side name} {max setup min hold} {
+  set found [worst $side -through $payload_pins]
+  if {$found eq ""} {
+    error "no payload path through the planes was found for $name"
+  }
+  figure payload_${name}_ps {*}$found
+}
+proc clock_pin {pin} {
+  return [get_pins [get_full_name [get_property $pin instance]]/CLK]
+}
+set listing [open $out/payload_paths.tsv w]
+puts $listing "startpoint\tendpoint\tslack_ps\tlaunch_clock_ps\tcapture_clock_ps"
+foreach end [find_timing_paths -path_delay max -through $payload_pins -group_path_count 20 -endpoint_path_count 1 \
+               -sort_by_slack] {
+  set start [get_property $end startpoint]
+  set finish [get_property $end endpoint]
+  puts $listing [join [list [get_full_name $start] [get_full_name $finish] [get_property $end slack] \
+    [get_property [clock_pin $start] arrival_max_rise] [get_property [clock_pin $finish] arrival_min_rise]] \t]
+}
+close $listing
+report_checks -path_delay max -through $payload_pins -format full_clock -digits 1 -fields {fanout input_pin} \
+  > $out/payload.rpt
+
 # PRIORITY REGISTERS
 # Revision B adds one register a plane, which every element of its plane
 # reads. Revision A has none, and reports a count of 0.
