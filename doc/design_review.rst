@@ -149,7 +149,8 @@ The 1100 MHz grade
 ==================
 
 The grade's plan and limits were read against the base's records for budget
-faults (G1 to G3), and the grade's first layouts added two more (G4, G5).
+faults (G1 to G3), the grade's first layouts added two more (G4, G5), and
+release 1.1 three (G6 to G8).
 
 ==== ========================================== ======== ========================================== ===================================
 ID   Failing case                               Severity Fix                                        Covered by
@@ -177,4 +178,18 @@ G4   The payload crosses the planes between two serious  Budgets from flat timin
 G5   The planes' forward half, whose budget is  moderate The 190 registers that end the loop take   The planes' setup at SS (release
      unchanged, kept nothing on the routes and           SLVT; payload cells go to SLVT only on     1.1 record)
      read 7 ps short at sign-off.                        paths that still miss by 10 ps.
+G6   The top's payload register                 serious  Each payload register is placed on the     Flat timing of the grade, payload
+     dispatch_valid_out[0] stood 207 um from             line between its two partition pins, where class at SS and FF, and the
+     the planes' pin that it drives, pulled              the slacks of its two sides balance, and   placement listing and top picture
+     there by its scan neighbour, and flat               held while the top is placed               (release 1.1.1 record)
+     timing on sign-off's extraction missed by           (specification, The 1100 MHz grade).
+     2.7 ps (release 1.1).
+G7   The top's tree sets the payload stage's    serious  The clock tree stage holds the stage in a  The clock tree stage's window
+     latency against the port groups' clock              25 ps window at a stated mean at SS and FF check; hold buffers by path and the
+     pins, on which the hold of the paths into           and fails otherwise; hold repair pads only top's hold at FF (release 1.1.1
+     the stage rests; release 1.1's top padded           the ends under its margin.                 record)
+     them with 3,706 hold buffers.
+G8   The planes' views read the payload paths   moderate The gap is kept as margin: the top's setup The views' gap on the twenty worst
+     up to 17.4 ps faster than sign-off's                repair keeps 20 ps in hand, over the       payload paths at SS (release 1.1.1
+     extraction does.                                    largest gap measured.                      record)
 ==== ========================================== ======== ========================================== ===================================

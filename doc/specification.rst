@@ -736,6 +736,18 @@ unrepaired, since it had 153 ps to spare, while the planes' side was within
 registers and channel wires the rest, 4 to 5 between the two sides:
 ``dispatch_data`` in 200 and 160 ps, ``deliver_data`` out 250 and 199 ps.
 
+The top closes the payload against the planes' timing views, which come from
+the router's extraction of the planes. Sign-off's extraction reads the same
+paths with more delay: on the twenty worst payload paths at SS, flat timing on
+sign-off's extraction reads up to 17.4 ps less slack than the top's timing
+against the views, 4.9 ps on average. The two extractions are different
+engines on the same rules. On the planes alone, the router's present engine
+reads the twenty worst payload arcs 0.1 to 16.1 ps faster than sign-off's,
+and its older engines read from 7.4 ps slower to 7.6 ps faster, so neither
+removes the gap path by path. The gap is therefore kept as margin. The top's setup repair keeps 20 ps in hand in the grade,
+over the largest gap measured, so a payload path that the top closes against
+the views also closes in flat timing.
+
 The other paths keep their share of the cycle:
 
 ===================================================== ============ ======= =======
@@ -759,6 +771,36 @@ allowance, so the port group's 414 ps budget stands, and the margin must come
 from inside the port group: its hold buffers at FF sat on the setup path from
 ``egress_ready`` (about 110 ps of them), so the grade repairs that cone as it
 repairs the result window, with fast buffers only and a 2 ps hold margin.
+
+Payload stage
+-------------
+
+Each register of the top's payload stage (``u_payload_stage``, 4,224 of them)
+lies on one link, from the partition pin that feeds it to the partition pin
+that it drives. At the top's first placement the flow moves each register
+onto the straight line between those two pins, at the point where the setup
+slacks of its two sides would balance at 1 ps per um of wire, and holds it
+there while the rest of the top is placed. The side with more slack takes the
+longer wire. The paths through the planes have least, so both sides of the
+stage end at the planes' pins. The ``dispatch`` registers stand at the planes'
+``dispatch_*`` pins, about 10 um from the port groups' pins that feed them,
+and the ``deliver`` registers stand at the planes' ``deliver_*`` pins, with
+the longer wire to the port groups. On the twelve crossed delivery links
+that wire runs across the midline from the register to its port group.
+
+Placed by wirelength alone, one register (``dispatch_valid_out[0]``) followed
+its scan neighbour, the planes' ``scan_out[0]`` at the middle of the die, and
+stood 207 um from the pin that it drives. That was the worst path of release
+1.1.
+
+The top's clock tree holds the stage's registers in one window. At the clock
+tree stage, on its placement estimate, they must lie within 25 ps of each
+other at SS and at FF, with their mean at 426 ps at SS and 295 ps at FF
+(within 10 ps), and the stage fails otherwise. The port groups' clock pins are
+clocked about 175 ps before the stage's mean at FF on that estimate, and the
+hold of the ``dispatch_data`` paths into the stage rests on that lead. On the
+router's extraction of the final layout the window is 33 to 34 ps wide. Hold repair of the grade's top pads only the ends
+that miss its 10 ps margin.
 
 Threshold voltage
 -----------------
