@@ -246,7 +246,22 @@ $(LAYOUT_BUILD)/swf_slice/pictures/final_small.png: $(LAYOUT_BUILD)/swf_slice/fi
 	  PARTITION_LEFS="$(partition_lefs)" \
 	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT_BUILD)/swf_slice/logs/picture_final_small.log 2>&1
 
+# PAYLOAD STAGE MAP
+# The top's payload registers (dispatch side blue, deliver side orange) and
+# hold buffers (red) over the partitions, whole and at the die's centre.
+PAYLOAD_CENTRE := --window 150,150,350,255
+PAYLOAD_MAPS := $(LAYOUT_BUILD)/swf_slice/pictures/payload_stage.png $(LAYOUT_BUILD)/swf_slice/pictures/payload_stage_centre.png
+payload_map = python3 flow/instance_map.py $(LAYOUT_BUILD)/swf_slice/final.def $(1) $(foreach lef,$(partition_lefs),--lef $(lef)) \
+  --instances 'u_payload_stage\.dispatch=80,200,255' --instances 'u_payload_stage\.deliver=255,170,40' \
+  --instances '^hold=255,60,60' --width 1000 $(2)
+$(PAYLOAD_MAPS) &: $(LAYOUT_BUILD)/swf_slice/final.def flow/instance_map.py flow/congestion_map.py
+	mkdir -p $(LAYOUT_BUILD)/swf_slice/pictures
+	$(call payload_map,$(LAYOUT_BUILD)/swf_slice/pictures/payload_stage.png)
+	$(call payload_map,$(LAYOUT_BUILD)/swf_slice/pictures/payload_stage_centre.png,$(PAYLOAD_CENTRE))
+
+payload-maps: $(PAYLOAD_MAPS)
+
 readme-picture: $(LAYOUT_BUILD)/swf_slice/pictures/final_small.png
 	cp $< runs/pictures/swf_slice_final_small.png
 
-.PHONY: readme-picture
+.PHONY: readme-picture payload-maps
