@@ -220,19 +220,19 @@ swf_slice_1100,bench_hotspot_share_port_9_gbps,0
 swf_slice_1100,bench_hotspot_share_total_gbps,66.01
 swf_slice_1100,bench_mean_port_gbps,29.3
 swf_slice_1100,bench_port_gbps,29.3
-swf_slice_1100,cell_area_um2,3576.62
+swf_slice_1100,cell_area_um2,3343.7
 swf_slice_1100,core_area_um2,197181
 swf_slice_1100,die_area_um2,197782
 swf_slice_1100,excepted_endpoints,3412
 swf_slice_1100,exceptions,14
-swf_slice_1100,hold_slack_ns,0.009986
+swf_slice_1100,hold_slack_ns,0.006308
 swf_slice_1100,max_delays_ns,0.909
 swf_slice_1100,period_ns,0.909
-swf_slice_1100,power_mw,235.198
-swf_slice_1100,setup_slack_ns,0.008483
+swf_slice_1100,power_mw,235.155
+swf_slice_1100,setup_slack_ns,0.029759
 swf_slice_1100,synth_cells,15780
 swf_slice_1100,timed_endpoints,40824
-swf_slice_1100,wire_length_um,189436
+swf_slice_1100,wire_length_um,214500
 swf_slice_revb,bench_cycles,4207
 swf_slice_revb,bench_hotspot_egress_gbps,60
 swf_slice_revb,bench_hotspot_share_port_0_gbps,26.67
