@@ -71,6 +71,12 @@ Run                            Level        Stage reached  WNS (ps)  TNS (ps)  H
 ``release_1_1`` grade          top          sign-off       +8.5 (1)  0         +10.0   \-            0     3,577 + blocks   debfbea
 ``release_1_1`` flat timing    slice grade  sign-off's RC  -2.7      -2.7      +9.9    \-            \-    \-               debfbea
 ``release_1_1`` flat timing    slice grade  hand-off views +10.5     0         +10.1   \-            \-    \-               c1d5f1d
+``release_1_1_1`` base, A, B   all levels   sign-off       (3)       \-        \-      as 1.1 (4)    0     (3)              3a9dc79
+``release_1_1_1`` grade        port group   sign-off       +10.3 (1) 0         +4.4    2 tracks      0     7,172 + 8 SRAMs  3a9dc79
+``release_1_1_1`` grade        planes       sign-off       +9.4 (1)  0         +9.9    367 tracks    0     2,710            3a9dc79
+``release_1_1_1`` grade        top          sign-off       +29.8 (1) 0         +6.3    1,135 tracks  0     3,344 + blocks   3a9dc79
+``release_1_1_1`` flat timing  slice grade  sign-off's RC  +33.4     0         +6.3    \-            \-    \-               3a9dc79
+``release_1_1_1`` flat timing  slice grade  hand-off views +26.0     0         +6.4    \-            \-    \-               3a9dc79
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 
 Records, each under its own title beside this table:
@@ -114,6 +120,11 @@ Records, each under its own title beside this table:
 - Release 1.1 (commit debfbea): the 1100 MHz grade through the whole
   sign-off beside both revisions of the base, and the grade against the
   base.
+- Release 1.1.1 (commit 3a9dc79): the grade's top with its payload stage
+  placed by its links, its clock window and hold repair, the views' gap,
+  the global-route overflow of every level and the grade's mutant survivors.
 
 (1) Sign-off's own figure. (2) Only the checks named in the record. (3) Every
-figure as in release 1.0.1's rows, from the same layouts.
+figure as in release 1.0.1's rows, from the same layouts. (4) Tracks over the
+adjusted capacity after repair on the routes, none short of tracks: port
+group 1, planes 281, top 2 (release 1.1.1 record).
