@@ -459,6 +459,17 @@ The top's payload registers stand in the two channels that the plane links
 cross, and the ring, status and slot logic gathers near the crossing of the
 channels, where the partitions' control pins are.
 
+In the 1100 MHz grade the flow places each payload register on its link at
+the top's first placement and holds it there while the rest is placed
+(specification, section The 1100 MHz grade). Both sides of the stage then
+stand at the planes' pins, in the rows next to the planes' edges. The
+deliver registers of the twelve crossed links stand at the midline, beside
+the ring and status logic, and their wires cross to the port groups. This
+crowds the channels' crossing: the grade's top ends its first global route
+with 915 tracks over the adjusted capacity on 850 gcell edges (2 edges short
+of tracks), where release 1.1's top ended with 25 on 22. Detailed routing
+closes it without a violation (release 1.1.1 record).
+
 Each ingress and egress port of the slice takes the x of the partition pin
 that it joins, on the nearer die edge, so both edges read in port order from
 west to east. The clocks, resets, ring and scan ports enter on the west edge

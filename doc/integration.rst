@@ -394,18 +394,19 @@ files and checks as revision A's. For the chip:
   between the clocks. The ring ports, scan shift and ``ring_clk`` are as in
   the base. The standalone SDCs carry these figures;
 - the timing views, netlists and SPEF are the grade's own. Flat timing of the
-  hand-off (``make GRADE=1100 handoff-timing-A``, commit c1d5f1d) keeps
-  +10.5 ps of setup at SS and +10.1 ps of hold at FF, and the loop's forward
-  half +321.9 ps at SS;
+  hand-off (``make GRADE=1100 handoff-timing-A``, release 1.1.1, commit
+  3a9dc79) keeps +26.0 ps of setup at SS and +6.4 ps of hold at FF, and the loop's
+  forward half +310.3 ps at SS;
 - the static drop is 1.32% at the top and 2.08% with the planes, with the
-  SRAMs at 2.2 mW each (release 1.1 record);
+  SRAMs at 2.2 mW each (release 1.1.1 record);
 - the slice draws 235.2 mW on the bench's workload against 214.2 mW in the
-  base, as sign-off estimates it (SRAMs by their Liberty).
+  base, as sign-off estimates it (SRAMs by their Liberty);
+- the top's payload registers stand at the planes' pins, so the payload
+  through the planes keeps over 110 ps of setup at SS in flat timing. The
+  chip's clock to the slice's ``clk`` port is as in the base.
 
-The grade is not signed off. Besides the base's open rows, flat timing on
-sign-off's own extraction misses by 2.7 ps on one payload path through the
-planes, which the router's extraction and the hand-off's flat timing read
-at +10.5 ps (release 1.1 record). Revision B is not built for the grade.
+The grade is not signed off, only because of the base's open rows. Revision
+B is not built for the grade.
 
 What is not signed off
 ======================
