@@ -467,8 +467,8 @@ deliver registers of the twelve crossed links stand at the midline, beside
 the ring and status logic, and their wires cross to the port groups. This
 crowds the channels' crossing: the grade's top ends its first global route
 with 915 tracks over the adjusted capacity on 850 gcell edges (2 edges short
-of tracks), where release 1.1's top ended with 25 on 22. Detailed routing
-closes it without a violation (release 1.1.1 record).
+of tracks), where release 1.1's top ended with 25 on 22. Sign-off's routing
+and DRC checks pass on the routed top (release 1.1.1 record).
 
 Each ingress and egress port of the slice takes the x of the partition pin
 that it joins, on the nearer die edge, so both edges read in port order from
