@@ -60,7 +60,7 @@ file mkdir [layout_output reports]
 set payload_listing [open [layout_output reports/payload_place.tsv] w]
 puts $payload_listing "register\tlink_um\tinput_slack_ps\toutput_slack_ps\tshare"
 set payload_targets {}
-set payload_sides [dict create]
+set payload_sides [dict create load 0 source 0]
 foreach inst [$payload_block getInsts] {
   if {![string match $::cfg(payload.registers) [$inst getName]] || ![is_register [$inst getMaster]]} {
     continue
@@ -101,7 +101,7 @@ foreach inst [$payload_block getInsts] {
   dict incr payload_sides [expr {$share >= 0.5 ? "load" : "source"}]
 }
 close $payload_listing
-puts "payload: [llength $payload_targets] registers placed by their links, [dict get $payload_sides load] nearer the load and [expr {[dict exists $payload_sides source] ? [dict get $payload_sides source] : 0}] nearer the source"
+puts "payload: [llength $payload_targets] registers placed by their links, [dict get $payload_sides load] nearer the load and [dict get $payload_sides source] nearer the source"
 
 # PLACE AND HOLD
 # A register whose point falls on a partition's halo is legalized into the
