@@ -17,6 +17,10 @@ if {[info exists ::cfg(payload.registers)]} {
   source $::env(FLOW_DIR)/payload_place.tcl
 }
 
+# SPARE CELLS
+file mkdir [layout_output reports]
+source $::env(FLOW_DIR)/spares.tcl
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -21,8 +21,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[], help="LEF whose macros are drawn as outlines")
-    parser.add_argument("--instances", action="append", default=[], metavar="REGEX=R,G,B",
-                        help="instances whose names match, in a colour")
+    parser.add_argument("--instances", action="append", default=[], metavar="REGEX=R,G,B[,SIZE]",
+                        help="instances whose names match, in a colour, as squares of SIZE um if given")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--window", metavar="X0,Y0,X1,Y1", help="part of the die to draw, in um")
     arguments = parser.parse_args()
@@ -60,12 +60,17 @@ def main():
     counts = []
     for entry in arguments.instances:
         pattern, colour = entry.rsplit("=", 1)
-        colour = [int(value) for value in colour.split(",")]
+        values = colour.split(",")
+        colour = [int(value) for value in values[:3]]
+        size = float(values[3]) if len(values) > 3 else None
         matched = 0
         for name, master, x, y, orientation in placed:
             if re.search(pattern, name):
                 x0, y0 = int(x) / scale, int(y) / scale
-                fill(x0, y0, x0 + 1.0, y0 + 0.27, colour)
+                if size:
+                    fill(x0 - size / 2, y0 - size / 2, x0 + size / 2, y0 + size / 2, colour)
+                else:
+                    fill(x0, y0, x0 + 1.0, y0 + 0.27, colour)
                 matched += 1
         if matched == 0:
             raise SystemExit(f"instance map: no instance matches {pattern}")

@@ -76,7 +76,7 @@ $(2)/scan.odb: $(2)/stamps/scan.sha
 	$$(call layout_run,$(1),$(2),flow/scan_swap.tcl)
 
 $(eval $(call stamp_rule,$(2)/stamps/global_place.sha,$(2)/scan.odb $(call layout_common,$(1),$(2)) \
-  flow/global_place.tcl flow/scan_stitch.tcl $(if $(call is_top,$(1)),flow/payload_place.tcl $(partition_chains))))
+  flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl $(if $(call is_top,$(1)),flow/payload_place.tcl $(partition_chains))))
 $(2)/global_place.odb: $(2)/stamps/global_place.sha
 	$$(call layout_run,$(1),$(2),flow/global_place.tcl)
 
@@ -265,3 +265,29 @@ readme-picture: $(LAYOUT_BUILD)/swf_slice/pictures/final_small.png
 	cp $< runs/pictures/swf_slice_final_small.png
 
 .PHONY: readme-picture payload-maps
+
+# SPARE CELLS
+# Each level's cells in grey with its spare clusters in red, and the spares'
+# inventory of every level.
+spare_lefs = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(if $(call is_top,$(1)),$(partition_lefs))
+define spare_map_rule
+$(LAYOUT_BUILD)/$(1)/pictures/spares.png: $(LAYOUT_BUILD)/$(1)/final.def flow/instance_map.py flow/congestion_map.py
+	mkdir -p $$(@D)
+	python3 flow/instance_map.py $$< $$@ $$(foreach lef,$$(call spare_lefs,$(1)),--lef $$(lef)) \
+	  --instances '^(?!spare_)=90,90,110' --instances '^spare_\d+_tie$$$$=255,60,60,4' --width 800
+endef
+$(foreach level,swf_port_group swf_planes swf_slice,$(eval $(call spare_map_rule,$(level))))
+
+SPARE_MAPS := $(foreach level,swf_port_group swf_planes swf_slice,$(LAYOUT_BUILD)/$(level)/pictures/spares.png)
+SPARE_INVENTORY := $(LAYOUT_BUILD)/signoff_scripts/spares.rst
+$(SPARE_INVENTORY): $(foreach level,swf_port_group swf_planes swf_slice,$(LAYOUT_BUILD)/$(level)/final.def) flow/spares_inventory.py
+	mkdir -p $(@D)
+	python3 flow/spares_inventory.py $(foreach level,swf_port_group swf_planes swf_slice,\
+	  --level $(level)=$(LAYOUT_BUILD)/$(level)/final.def=$(LAYOUT_BUILD)/$(level)/reports/spares.tsv) \
+	  $(foreach lef,$(GDS_LEFS) $(partition_lefs),--lef $(lef)) --out $@
+
+spare-maps: $(SPARE_MAPS)
+spares-inventory: $(SPARE_INVENTORY)
+	cat $<
+
+.PHONY: spare-maps spares-inventory
