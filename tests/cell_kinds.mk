@@ -18,4 +18,8 @@ cell-kinds-cases:
 	$(call expect_failure,$(call cell_kinds,$(CELL_KINDS_KIT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_DFFHQNV2X.lef) \
 	  --level swf_port_group=tests/cases/cell_kinds_unknown_master_def.txt,cell_kinds_unknown_master,cell_kinds/swf_port_group/masters)
 
+# The second case's spare cluster holds a NAND2 in the AND2's place.
+	$(call expect_failure,$(call cell_kinds,$(CELL_KINDS_KIT_LEFS)) \
+	  --level swf_port_group=tests/cases/cell_kinds_spare_family_def.txt,cell_kinds_spare_family,cell_kinds/swf_port_group/names)
+
 .PHONY: cell-kinds cell-kinds-cases

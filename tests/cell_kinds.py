@@ -41,6 +41,9 @@ KINDS = [
     ("repair_buffers", "repair buffers (setup, slew, load, wire)"),
     ("port_buffers", "port buffers"),
     ("ties", "tie cells"),
+    ("spare_gates", "spare gates"),
+    ("spare_flops", "spare flip-flops (scan)"),
+    ("spare_ties", "spare ties"),
     ("taps", "taps and row ends"),
     ("fill", "filler cells"),
     ("decaps", "decap cells"),
@@ -61,6 +64,15 @@ FLOW_NAMES = [
     (re.compile(r"^(input|output)\d+$"), "port_buffers", BUFFERS),
     (re.compile(r"^(scan_enable|scan_en_ring)_\d+_\d+$"), "scan_enable", BUFFERS),
 ]
+# Spare clusters: each cell's name gives its place in the cluster, and each
+# place allows one family.
+SPARE_NAMES = re.compile(r"^spare_\d+_(?P<place>[a-z0-9]+?)(_\d)?$")
+SPARE_PLACES = {
+    "nand2": ("spare_gates", "NAND2"), "nor2": ("spare_gates", "NOR2"), "inv": ("spare_gates", "INV"),
+    "and2": ("spare_gates", "AND2"), "or2": ("spare_gates", "OR2"), "xor2": ("spare_gates", "XOR2"),
+    "aoi22": ("spare_gates", "AOI22"), "nand4": ("spare_gates", "NAND4"), "nor4": ("spare_gates", "NOR4"),
+    "buf": ("spare_gates", "BUF"), "flop": ("spare_flops", "SDFH"), "tie": ("spare_ties", "TIELO"),
+}
 PHYSICAL_NAMES = re.compile(r"^(PHY_EDGE_ROW_|TAP_TAPCELL_ROW_|FILLER_|DECAP_)")
 
 # Synthesis keeps RTL names (hierarchical, escaped or with a cell suffix) and
@@ -180,6 +192,14 @@ def classify_instance(name, master, macros, levels):
     kind = master_kind(master, macros, levels)
     if kind is None:
         raise KindError("masters", f"unknown master {master} (instance {name})")
+    spare = SPARE_NAMES.match(name)
+    if spare:
+        if spare.group("place") not in SPARE_PLACES:
+            raise KindError("names", f"{name} names no place in a spare cluster")
+        spare_kind, family = SPARE_PLACES[spare.group("place")]
+        if family_of(master) != family:
+            raise KindError("names", f"{name} is a {master}, where its spare cluster takes the family {family}")
+        return spare_kind
     if kind in ("partition", "macro", "tap", "fill", "decap", "tie", "scan_flop", "register", "clock_gate"):
         if kind in ("tap", "fill", "decap") and not PHYSICAL_NAMES.match(name):
             raise KindError("names", f"{name} is a {master} under a name that no fill or tap step gives")
