@@ -25,11 +25,12 @@ def redirect(item, files, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write a revision-B design file from a committed one.")
+    parser = argparse.ArgumentParser(description="Write a patched revision's design file from a committed one.")
     parser.add_argument("design")
     parser.add_argument("output")
     parser.add_argument("--folder", required=True, help="the folder that holds the patched copies")
     parser.add_argument("--patch", action="append", default=[])
+    parser.add_argument("--revision", default="B", help="the revision named in messages")
     arguments = parser.parse_args()
 
     # Only the files that a patch changes move to the patched copy. The others
@@ -39,12 +40,12 @@ def main():
     design = json.loads(pathlib.Path(arguments.design).read_text())
     redirected = redirect(design, files, arguments.folder.rstrip("/"))
     if redirected == design:
-        raise SystemExit(f"revision B: no file of {arguments.design} is changed by {', '.join(arguments.patch)}")
+        raise SystemExit(f"revision {arguments.revision}: no file of {arguments.design} is changed by {', '.join(arguments.patch)}")
     output = pathlib.Path(arguments.output)
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text(json.dumps(redirected, indent=2) + "\n")
     moved = sorted(files & set(json.dumps(design).replace('"', " ").split()))
-    print(f"revision B: {output} takes {', '.join(moved)} from {arguments.folder}")
+    print(f"revision {arguments.revision}: {output} takes {', '.join(moved)} from {arguments.folder}")
 
 
 if __name__ == "__main__":

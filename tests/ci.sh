@@ -58,6 +58,11 @@ step grade-1100-early-swf_port_group make GRADE=1100 early-swf_port_group \
 step grade-1100-early-swf_planes make GRADE=1100 early-swf_planes
 step grade-1100-early-swf_slice make GRADE=1100 early-swf_slice
 
+# Revision A1: its lock, design and bench checks, and its ring reset run on
+# revision A's RTL, which must fail.
+step a1-bench make bench-a1 SIGNOFF_RUN="signoff run -j 12"
+step a1-cases make a1-cases
+
 # SUMMARY
 printf '%s\n' "${summary[@]}"
 echo "$passed passed, $failed failed"
