@@ -98,7 +98,8 @@ Port disabled with cells queued   Its ingress queue is still dispatched. Its
                                   ingress refuses new cells from the next cell
                                   boundary. Its egress discards queued and
                                   arriving cells.
-Ring reset alone                  Enables return to 1; frames in flight are lost.
+Ring reset alone                  Enables return to their reset value, which is 0
+                                  in revision A1. Frames in flight are lost.
 Core reset alone                  All queues empty, counters and high-water
                                   marks clear; ring frames keep flowing.
 ================================= ===============================================
@@ -124,17 +125,17 @@ Bits     Field    Use
 Port k's registers are at address ``4k+r``. Addresses 64 and above answer
 status 0 and pass unchanged.
 
-=== =============== ====== ===== ======== ===========================================
-r   Name            Access Width Reset    Meaning
-=== =============== ====== ===== ======== ===========================================
-0   ENABLE          RW     1     1 (ring) port enable; bits 15 to 1 read 0
-1   FAIL_COUNT      RO     16    0 (core) failed attempts of the port's headers,
-                                          wrapping; a write is refused
-2   INGRESS_HWM     RO/W1C 6     0 (core) most cells in the ingress queue since it
-                                          was last cleared; a write clears it
-3   EGRESS_HWM      RO/W1C 6     0 (core) most occupied egress entries since it
-                                          was last cleared; a write clears it
-=== =============== ====== ===== ======== ===========================================
+=== =============== ====== ===== ========== ======== ===========================================
+r   Name            Access Width Reset A, B Reset A1 Meaning
+=== =============== ====== ===== ========== ======== ===========================================
+0   ENABLE          RW     1     1 (ring)   0 (ring) port enable; bits 15 to 1 read 0
+1   FAIL_COUNT      RO     16    0 (core)   0 (core) failed attempts of the port's headers,
+                                                     wrapping; a write is refused
+2   INGRESS_HWM     RO/W1C 6     0 (core)   0 (core) most cells in the ingress queue since it
+                                                     was last cleared; a write clears it
+3   EGRESS_HWM      RO/W1C 6     0 (core)   0 (core) most occupied egress entries since it
+                                                     was last cleared; a write clears it
+=== =============== ====== ===== ========== ======== ===========================================
 
 Answers:
 
@@ -165,3 +166,9 @@ no port or ring register shows. A core reset sets it to 0, so both revisions
 behave alike in the first slot after a core reset. Under traffic that never
 makes two headers meet on one element output in a plane's odd-numbered
 attempts, the two revisions give the same outputs cycle for cycle.
+
+Revision A1 is a metal-only stepping of revision A. It differs only in the
+reset value of ENABLE, which is 0, so every port is disabled after a ring
+reset, power-up included. Software must write ENABLE to 1 for each port after
+every ring reset, once the port's upstream link is up, and until then the port
+takes no cell. Revision B keeps revision A's enables.

@@ -369,12 +369,12 @@ A cell cut at the egress by the reset is not completed; the next cell starts
 with ``egress_first``. The ring keeps running and answers reads of core-domain
 registers as not available.
 
-A ring reset alone sets every enable to 1, clears the ring's frames and its
-copies of the status registers, and leaves the core running. If
-``ring_rst_n`` is low at the end of ring cycle n, the ring is in reset from
-n+2 and ``ring_out_valid`` is low from n+3. If it is first seen high at the end
-of ring cycle m, frames offered in cycles n+2 to m+1 are lost and the first
-frame accepted is offered in m+2.
+A ring reset alone sets every enable to its reset value (1, or 0 in revision
+A1), clears the ring's frames and its copies of the status registers, and
+leaves the core running. If ``ring_rst_n`` is low at the end of ring cycle n,
+the ring is in reset from n+2 and ``ring_out_valid`` is low from n+3. If it is
+first seen high at the end of ring cycle m, frames offered in cycles n+2 to m+1
+are lost and the first frame accepted is offered in m+2.
 
 Register ring
 =============
@@ -412,6 +412,19 @@ abandoned, so the four-phase order always holds.
 Port enables are ring-domain registers and reach the core through two-flop
 synchronizers without reset, so a write takes effect in the core two to three
 clk cycles after it, whatever the core's reset.
+
+Revision A1 enables
+-------------------
+
+Revision A1 is a metal-only stepping of revision A that changes only the
+reset value of each port's ENABLE, from 1 to 0. After every ring reset,
+power-up included, each port is disabled and takes no cell from its upstream
+link until software has brought that link up and written the port's ENABLE
+to 1. Software must therefore write every port's enable after each ring reset.
+The enables fall when the ring enters reset and reach the core through the
+synchronizers above, so a ring reset during traffic disables every port as a
+write of 0 would, with the same discard at the egress. Revisions A and B keep
+the reset value 1.
 
 Scan and clock gating
 =====================
