@@ -1,6 +1,7 @@
 import argparse
 import collections
 import gzip
+import itertools
 import math
 import random
 import re
@@ -219,7 +220,9 @@ def plane_model(get, plane, priority=None):
     setup = get(f"plane_setup[{plane}]")
     nexts = {}
     signals = {}
+    support = [[] for link in range(16)]
     for stage in range(4):
+        next_support = [list(item) for item in support]
         next_active = list(active)
         next_dest = [list(bits) for bits in dest]
         for element in range(8):
@@ -232,7 +235,9 @@ def plane_model(get, plane, priority=None):
             cross = (decides & upper_dest[bit] | ~decides & ~lower_dest[bit]) & MASK
             signals[(stage, element)] = {"ua": upper_active, "la": lower_active,
                                          "ud": upper_dest[bit], "ld": lower_dest[bit],
-                                         "ud_all": list(upper_dest), "ld_all": list(lower_dest)}
+                                         "ud_all": list(upper_dest), "ld_all": list(lower_dest),
+                                         "upper_support": support[upper]}
+            next_support[upper] = next_support[lower] = [upper_active, lower_active, upper_dest[bit], lower_dest[bit]]
             prefix = f"g_plane[{plane}].u_plane.g_stage[{stage}].g_element[{element}].u_element"
             held = ~get(("reg", f"{prefix}.route_cross")) & MASK
             enable = setup & (upper_active | lower_active)
@@ -244,7 +249,7 @@ def plane_model(get, plane, priority=None):
                 next_dest[lower][k] = (cross & upper_dest[k] | ~cross & lower_dest[k]) & MASK
             signals[(stage, element)]["active_out"] = [next_active[upper], next_active[lower]]
             signals[(stage, element)]["dest_out"] = next_dest[upper] + next_dest[lower]
-        active, dest = next_active, next_dest
+        active, dest, support = next_active, next_dest, next_support
     for link in range(16):
         nexts[f"g_plane[{plane}].u_plane.arrival_registered[{link}]"] = ~reset & setup & active[link] & MASK
     return nexts, signals
@@ -463,7 +468,7 @@ def gate_element(design, plan, value, by_value, signal, route, name, counts):
     return new_pins
 
 
-def gate_element_at_source(design, plan, value, by_value, signal, name, counts):
+def gate_element_at_source(design, plan, value, by_value, signal, name, counts, original):
     """Plan one element's change at its upper activity itself, for an element
     whose netlist mixes the decision with other logic in a way that the
     split above gets wrong. Every reader of the upper activity then takes
@@ -542,21 +547,68 @@ def gate_element_at_source(design, plan, value, by_value, signal, name, counts):
     plan.cell(f"{name}_source_gate", "AO21x2" + GATE_FLAVOR, spot, {"A1": upper_true, "A2": differ, "B": kept, "Y": gated})
     counts["source"] += 3
     gated_inverted = None
+
+    def take(inst, pin, polarity):
+        nonlocal gated_inverted
+        if polarity == 0:
+            plan.move(inst, pin, gated)
+            return
+        if gated_inverted is None:
+            gated_inverted = plan.net(f"{name}_source_upper_active_n_gated")
+            plan.cell(f"{name}_source_output_inverter", "INVx2" + GATE_FLAVOR, spot,
+                      {"A": gated, "Y": gated_inverted})
+            counts["source"] += 1
+        plan.move(inst, pin, gated_inverted)
+
     for net in roots:
         for inst, pin in list(design.loads.get(net, [])):
-            if inst.startswith(f"{name}_source_"):
-                continue
-            if upper[net] == 0:
-                plan.move(inst, pin, gated)
-            else:
-                if gated_inverted is None:
-                    gated_inverted = plan.net(f"{name}_source_upper_active_n_gated")
-                    plan.cell(f"{name}_source_output_inverter", "INVx2" + GATE_FLAVOR, spot,
-                              {"A": gated, "Y": gated_inverted})
-                    counts["source"] += 1
-                plan.move(inst, pin, gated_inverted)
+            if not inst.startswith(f"{name}_source_"):
+                take(inst, pin, upper[net])
+
+    # MERGED READERS
+    # Repair may rebuild the upper activity inside a larger cell from the
+    # feeding element's activities and destination bits, e.g. an AOI221 giving
+    # !(ua | ld) with ua as ua0 & ~ud0 | la0 & ~ld0, so no net carries it for
+    # that cell. Where the signatures show that the cell reads those pins only
+    # through the upper activity, each of them is tied to the gated activity.
+    for inst, tied in merged_readers(design, value, signal, original):
+        for pin, polarity in tied:
+            take(inst, pin, polarity)
+        counts["merged readers"] += 1
     counts["source elements"] += 1
     return [(f"{name}_source_priority", "A1")]
+
+
+def merged_readers(design, value, signal, original):
+    """Cells of revision A whose output is a function of the upper activity
+    and of pins outside the feeding element's signals, with the polarity in
+    which each such pin takes the activity."""
+    upper = signal["ua"]
+    feeding = {item for signature in signal["upper_support"] for item in (signature, ~signature & MASK)} - {0, MASK}
+    if not feeding:
+        return []
+    found = []
+    for inst, pins in sorted(original.items()):
+        if not design.logic(inst) or design.sequential(inst):
+            continue
+        cell = design.cells[design.masters[inst]]
+        tied = [pin for pin in cell["inputs"] if value.get(pins.get(pin)) in feeding]
+        outputs = [pins[pin] for pin in cell["outputs"] if pins.get(pin)]
+        if not tied or not outputs or len(tied) > 6:
+            continue
+        if any(value.get(net) in (upper, ~upper & MASK) for net in outputs):
+            continue
+        if any(value.get(pins.get(pin)) is None for pin in cell["inputs"]):
+            continue
+        functions = [(compile_function(cell["outputs"][pin]), value[pins[pin]]) for pin in cell["outputs"] if pins.get(pin)]
+        for polarities in itertools.product((0, 1), repeat=len(tied)):
+            inputs = {pin: value[pins[pin]] for pin in cell["inputs"]}
+            for pin, polarity in zip(tied, polarities):
+                inputs[pin] = ~upper & MASK if polarity else upper
+            if all(eval(function, {"v": inputs}) & MASK == expected for function, expected in functions):
+                found.append((inst, list(zip(tied, polarities))))
+                break
+    return found
 
 
 def trace_chain(design, index):
@@ -715,7 +767,8 @@ def run_pass(arguments, cells, source):
                 name = f"plane{plane}_stage{stage}_element{element}"
                 prefix_element = f"{prefix}.g_stage[{stage}].g_element[{element}].u_element"
                 if (plane, stage, element) in source:
-                    result = gate_element_at_source(design, plan, value, by_value, signals[(stage, element)], name, counts)
+                    result = gate_element_at_source(design, plan, value, by_value, signals[(stage, element)], name, counts,
+                                                    original)
                 else:
                     result = gate_element(design, plan, value, by_value, signals[(stage, element)],
                                           flops[f"{prefix_element}.route_cross"], name, counts)
@@ -795,7 +848,8 @@ def run_pass(arguments, cells, source):
     print(f"PASS revision_b/simulation: {len(plan.cells)} cells planned: {counts['flops']} registers with"
           f" {2 * counts['flops']} gates, {counts['gates']} priority gates, {counts['copies']} copies of cells that serve both"
           f" sides, {counts['inverters']} inverters of the upper activity, {counts['tree']} cells in the priority trees,"
-          f" {counts['source']} cells at the upper activity of {counts['source elements']} elements;"
+          f" {counts['source']} cells at the upper activity of {counts['source elements']} elements"
+          f" ({counts['merged readers']} cells that rebuild it rewired);"
           f" simulation of {2 * WIDTH} cycles agrees with the model")
     return []
 
