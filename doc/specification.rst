@@ -808,10 +808,13 @@ stood 207 um from the pin that it drives. That was the worst path of release
 
 The top's clock tree holds the stage's registers in one window. At the clock
 tree stage, on its placement estimate, they must lie within 25 ps of each
-other at SS and at FF, with their mean at 426 ps at SS and 295 ps at FF
-(within 10 ps), and the stage fails otherwise. The port groups' clock pins are
-clocked about 175 ps before the stage's mean at FF on that estimate, and the
-hold of the ``dispatch_data`` paths into the stage rests on that lead. On the
+other at SS and at FF, with their mean 256 ps after the mean of the port
+groups' clock pins at SS and 175 ps after it at FF (within 10 ps), and the
+stage fails otherwise. The hold of the ``dispatch_data`` paths into the stage
+rests on that lead. The lead is stated rather than the tree's latency, which
+moves with the placement: release 1.1.1's tree put the stage's mean at 426 ps
+(SS) and 295 ps (FF) with these leads, and the same top with spare cells put
+it about 35 ps earlier, with the port groups' pins earlier by about as much. On the
 router's extraction of the final layout the window is 33 to 34 ps wide. Hold repair of the grade's top pads only the ends
 that miss its 10 ps margin.
 

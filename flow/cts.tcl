@@ -199,32 +199,39 @@ if {[info exists ::cfg(clock.insertion_delay)]} {
 # CLOCK WINDOW
 # Where the settings name a window, the registers that it covers must be
 # clocked within it at every corner of the session: no wider than the window,
-# and with their mean at the stated latency. The top's payload stage both
-# launches and captures the paths through the planes, and its latency against
-# the port groups' clock pins sets the hold of the paths into it.
+# and with their mean at the stated lead over the reference clock pins. The
+# top's payload stage both launches and captures the paths through the planes,
+# and its lead over the port groups' clock pins sets the hold of the paths
+# into it. The tree's own latency moves with the placement, so the lead is
+# stated and not the latency.
 if {[info exists ::cfg(clock.window_registers)]} {
   foreach scene $corners {
     set arrivals {}
+    set references {}
     foreach inst [$block getInsts] {
       if {[string match $::cfg(clock.window_registers) [$inst getName]] && [is_register [$inst getMaster]]} {
         lappend arrivals [clock_arrival [sta::find_pin [$inst getName]/CLK] $scene]
+      } elseif {[string match $::cfg(clock.window_reference) [$inst getName]]} {
+        lappend references [clock_arrival [sta::find_pin [$inst getName]/$::cfg(clock.window_reference_pin)] $scene]
       }
     }
-    if {[llength $arrivals] == 0} {
-      error "cts: no register matches $::cfg(clock.window_registers)"
+    if {[llength $arrivals] == 0 || [llength $references] == 0} {
+      error "cts: no register matches $::cfg(clock.window_registers) or no instance $::cfg(clock.window_reference)"
     }
     set arrivals [lsort -real $arrivals]
     set early [lindex $arrivals 0]
     set late [lindex $arrivals end]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set stated $::cfg(clock.window_latency.$scene)
-    puts [format "cts: %d registers of %s clocked from %.1f to %.1f ps at %s, mean %.1f ps" [llength $arrivals] \
-      $::cfg(clock.window_registers) $early $late $scene $mean]
+    set reference [expr {[tcl::mathop::+ {*}$references] / [llength $references]}]
+    set lead [expr {$mean - $reference}]
+    set stated $::cfg(clock.window_lead.$scene)
+    puts [format "cts: %d registers of %s clocked from %.1f to %.1f ps at %s, mean %.1f ps, %.1f ps after %s" \
+      [llength $arrivals] $::cfg(clock.window_registers) $early $late $scene $mean $lead $::cfg(clock.window_reference)]
     if {$late - $early > $::cfg(clock.window)} {
       error [format "cts: the window at %s is %.1f ps wide, over %.1f ps" $scene [expr {$late - $early}] $::cfg(clock.window)]
     }
-    if {abs($mean - $stated) > $::cfg(clock.window_tolerance)} {
-      error [format "cts: the window's mean at %s is %.1f ps, stated %.1f ps within %.1f ps" $scene $mean $stated \
+    if {abs($lead - $stated) > $::cfg(clock.window_tolerance)} {
+      error [format "cts: the window's lead at %s is %.1f ps, stated %.1f ps within %.1f ps" $scene $lead $stated \
         $::cfg(clock.window_tolerance)]
     }
   }
