@@ -284,7 +284,7 @@ clean:
 # A grade takes the hand-off and the cell kinds. Revision B's ECO and the
 # mutant survivors' runs belong to the base alone.
 ifeq ($(GRADE),)
--include eco/eco.mk eco/revision_a1.mk tests/survivors.mk
+-include eco/eco.mk eco/revision_a1.mk eco/revision_a1_layout.mk tests/survivors.mk
 endif
 -include flow/handoff.mk tests/cell_kinds.mk
 

@@ -1,10 +1,13 @@
 # HAND-OFF
 # The views that chip integration takes, one folder a revision. Revision B is
 # the revision-A top and port groups with the revision-B planes, whose ECO
-# keeps every file name of the planes' layout folder.
+# keeps every file name of the planes' layout folder. Revision A1 is its own
+# top with the revision-A partitions, and HANDOFF_A1_TOP names the folder of
+# its layout.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_REVISIONS := A $(if $(GRADE),,B)
+HANDOFF_REVISIONS := A $(if $(GRADE),,B A1)
+HANDOFF_A1_TOP ?= $(BUILD)/a1/swf_slice
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -17,6 +20,9 @@ handoff_layout_A_swf_slice := $(BUILD)/swf_slice
 handoff_layout_B_swf_port_group := $(BUILD)/swf_port_group
 handoff_layout_B_swf_planes := $(or $(REVB_PLANES),$(BUILD)/revb/swf_planes)
 handoff_layout_B_swf_slice := $(BUILD)/swf_slice
+handoff_layout_A1_swf_port_group := $(BUILD)/swf_port_group
+handoff_layout_A1_swf_planes := $(BUILD)/swf_planes
+handoff_layout_A1_swf_slice := $(HANDOFF_A1_TOP)
 
 handoff_lefs = $(foreach level,$(PARTITION_LEVELS),$(handoff_layout_$(1)_$(level))/abstract/$(level).lef)
 handoff_libs = $(foreach level,$(PARTITION_LEVELS),$(handoff_layout_$(1)_$(level))/abstract/$(level)_CORNER.lib)
@@ -116,9 +122,14 @@ $(HANDOFF_WORK)/$(1)/arcs.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(1)
 endef
 
 # SLICE GDS
-# Revision A's is the layout's own. Revision B's is streamed from the same top
-# DEF with the revision-B planes, as the layout streams revision A's.
+# Revision A's and A1's are their layouts' own. Revision B's is streamed from
+# the same top DEF with the revision-B planes, as the layout streams revision
+# A's.
 $(HANDOFF)/A/swf_slice.gds: $(call handoff_top,A)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/A1/swf_slice.gds: $(call handoff_top,A1)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -203,9 +214,9 @@ $(foreach revision,$(HANDOFF_REVISIONS),\
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # PIN ORDERS
-# The committed pin orders are written from revision A's final DEFs. Revision
-# B changes no pin, and a grade keeps the base's pins, so the same copies must
-# equal their layouts too.
+# The committed pin orders are written from revision A's final DEFs.
+# Revisions B and A1 change no pin, and a grade keeps the base's pins, so the
+# same copies must equal their layouts too.
 pin-orders: $(foreach level,$(HANDOFF_LEVELS),$(handoff_layout_A_$(level))/final.def)
 	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) flow/pin_orders.py $(level) $(handoff_layout_A_$(level))/final.def \
 	  $(PIN_ORDERS)/$(level).csv &&) true
@@ -288,4 +299,5 @@ signoff: check-pin-orders
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 check-pin-orders-A: signoff-swf_slice
 check-pin-orders-B: signoff-revb-slice
+check-pin-orders-A1: signoff-a1
 endif
