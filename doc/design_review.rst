@@ -185,11 +185,39 @@ G6   The top's payload register                 serious  Each payload register i
      timing on sign-off's extraction missed by           (specification, The 1100 MHz grade).
      2.7 ps (release 1.1).
 G7   The top's tree sets the payload stage's    serious  The clock tree stage holds the stage in a  The clock tree stage's window
-     latency against the port groups' clock              25 ps window at a stated mean at SS and FF check; hold buffers by path and the
-     pins, on which the hold of the paths into           and fails otherwise; hold repair pads only top's hold at FF (release 1.1.1
-     the stage rests; release 1.1's top padded           the ends under its margin.                 record)
-     them with 3,706 hold buffers.
+     latency against the port groups' clock              25 ps window at a stated lead over the     check; hold buffers by path and the
+     pins, on which the hold of the paths into           port groups' clock pins at SS and FF and   top's hold at FF (release 1.1.1
+     the stage rests; release 1.1's top padded           fails otherwise; hold repair pads only the record). The lead replaced the
+     them with 3,706 hold buffers.                       ends under its margin.                     stated latency in release 1.2
 G8   The planes' views read the payload paths   moderate The gap is kept as margin: the top's setup The views' gap on the twenty worst
      up to 17.4 ps faster than sign-off's                repair keeps 20 ps in hand, over the       payload paths at SS (release 1.1.1
      extraction does.                                    largest gap measured.                      record)
+==== ========================================== ======== ========================================== ===================================
+
+Spare cells and revision A1
+===========================
+
+The plan for spare cells and the first metal-only stepping was read against
+the specification, the interface notes, the sign-off configurations, the scan
+and floorplan scripts and the release 1.1.1 record.
+
+==== ========================================== ======== ========================================== ===================================
+ID   Failing case                               Severity Fix                                        Covered by
+==== ========================================== ======== ========================================== ===================================
+S1   A dont_touch spare flip-flop would stop    serious  Only the spare gates and ties are          The port group's clock tree stage
+     the clock tree stage of every level.                dont_touch. The flip-flops are left free   with spares, then every level's
+                                                         and kept by name, and the finish stage     (release 1.2 record)
+                                                         fails if one is missing.
+S2   Spare flip-flops off the scan chains would serious  The spare register is the kit's scan flop  The floorplan check's scan counts
+     fail the full-scan checks.                          with D tied low, on its domain's clock,    and the scan shift run of every
+                                                         stitched into a chain like any other.      level (release 1.2 record)
+S3   A saturating FAIL_COUNT needed 80          serious  A1's change is the enables' reset value,   A1's record lists each spare used
+     four-input gates against 60 in the top's            two spare cells a ring node.               by cell, instance and distance
+     clusters.                                                                                      (release 1.2 record)
+S4   A saturating FAIL_COUNT would stick at     serious  FAIL_COUNT keeps its wrap. A1 changes only The interface notes' register map
+     65,535 and hide new failures.                       the enables' reset value.                  by revision, and A1's bench case
+S5   The router's incremental mode also moves   serious  A1's nets are routed in a session that     A1's sign-off (frozen, with M5 to
+     neighbours and clock trunks, so the top's           holds every other net and are spliced      M9 and V4 to V9 held) and its hold
+     clock wiring would change unseen.                   into revision A's DEF. M5 to M9 and their  at FF (release 1.2 record)
+                                                         vias are held.
 ==== ========================================== ======== ========================================== ===================================

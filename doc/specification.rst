@@ -565,6 +565,39 @@ these reasons:
 - Every switching port of every level has a buffer of its own, and the
   planes have 3,484 such ports.
 
+Spare cells
+-----------
+
+Every routed level of revision A and of the 1100 MHz grade carries spare
+clusters, so that a change found after the base masks can be built in metal
+alone. A cluster is 15 RVT cells: two each of NAND2, NOR2 and INV, one each
+of AND2, OR2, XOR2, AOI22, NAND4, NOR4 and BUFx4, one scan flip-flop
+(SDFHx1) and one TIELO. Every gate input and the flip-flop's D are tied to
+the cluster's TIELO, and the gate outputs are left open. A cluster takes
+about 1.4 um2.
+
+================== ======== ===================================================
+Level              Clusters Placement
+================== ======== ===================================================
+``swf_port_group`` 52       10 um bins weighted by the first placement's cells
+``swf_planes``     32       10 um bins weighted by the first placement's cells
+``swf_slice``      30       20 um bins, 70% of the clusters weighted by the
+                            ring, status and slot logic, the rest by all cells
+================== ======== ===================================================
+
+The counts are about 2% of each level's final placed cells. The clusters are
+inserted after the first global placement and before the scan chains are
+stitched, outside the SRAMs and partitions (with a 1.08 um margin), the
+placement blockages and the regions. The gates and the tie of a cluster
+stand in one row, FIRM and dont_touch. The flip-flop stands beside them and
+is left free, because the tree builder stops on a dont_touch sink. It takes
+the ungated clock of the nearest register's domain (``ring_clk`` beside the
+ring nodes), joins that domain's scan chain, and is kept by name: the finish
+stage fails if a spare cell is missing or an input has left its tie. Each tie
+drives 30 inputs, within the flow's fanout limit of 32. The spares are added
+after synthesis, so the synthesis cell counts leave them out and the placed
+counts include them.
+
 Timing budgets
 ==============
 
