@@ -267,14 +267,14 @@ readme-picture: $(LAYOUT_BUILD)/swf_slice/pictures/final_small.png
 .PHONY: readme-picture payload-maps
 
 # SPARE CELLS
-# Each level's cells in grey with its spare clusters in red, and the spares'
-# inventory of every level.
+# Each level's cells in grey, without fill, taps and decaps, with its spare
+# clusters in red, and the spares' inventory of every level.
 spare_lefs = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(if $(call is_top,$(1)),$(partition_lefs))
 define spare_map_rule
 $(LAYOUT_BUILD)/$(1)/pictures/spares.png: $(LAYOUT_BUILD)/$(1)/final.def flow/instance_map.py flow/congestion_map.py
 	mkdir -p $$(@D)
 	python3 flow/instance_map.py $$< $$@ $$(foreach lef,$$(call spare_lefs,$(1)),--lef $$(lef)) \
-	  --instances '^(?!spare_)=90,90,110' --instances '^spare_\d+_tie$$$$=255,60,60,4' --width 800
+	  --instances '^(?!spare_|FILLER_|DECAP_|TAP_|PHY_)=90,90,110' --instances '^spare_\d+_tie$$$$=255,60,60,4' --width 800
 endef
 $(foreach level,swf_port_group swf_planes swf_slice,$(eval $(call spare_map_rule,$(level))))
 
