@@ -53,7 +53,10 @@ set listed [lmap line [regexp -all -inline -line {^\s+\S+$} $annotation] {string
 if {[llength $listed] != $unannotated + $partial} {
   error "the parasitic annotation report lists [llength $listed] drivers, not [expr {$unannotated + $partial}]"
 }
-if {[llength $listed] > 1000} {
+# Each listed driver is looked up on its own, so a listing past 20,000, as
+# when a level's parasitics are missing, counts as missing whole. The spare
+# gates alone leave 3,510 outputs open in the slice.
+if {[llength $listed] > 20000} {
   set missing $listed
 } else {
   foreach name $listed {
