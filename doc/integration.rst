@@ -346,6 +346,49 @@ from its west or south end. ``make pin-orders`` writes them again and
   join stay in place. ``swf_planes_pins.csv`` shows them out of port order.
   The slice's own pins do not change.
 
+Spare cells
+===========
+
+Every level of revision A and of the 1100 MHz grade carries spare clusters
+for metal-only changes (specification, Spare cells). Each cluster is 15 RVT
+cells beside each other in one row: two each of NAND2xp33, NOR2xp33 and
+INVx1, one each of AND2x2, OR2x2, XOR2xp5, AOI22xp33, NAND4xp25, NOR4xp25
+and BUFx4, one SDFHx1 and the TIELOx1 that ties every gate input and the
+flip-flop's D. The gate outputs are open. Every spare is named
+``spare_N_PLACE`` (for example ``spare_12_and2``, ``spare_12_flop``,
+``spare_12_tie``), its tie net ``spare_N_low``. The spare flip-flops are scan
+flops on their domain's chain, so the chains are longer by them (Scan).
+
+Inventory of the release 1.2 layouts (``make spares-inventory`` and ``make
+GRADE=1100 spares-inventory``, commit 3a18041 on the release build).
+Utilization counts the cells without fill, decaps and taps, and the macros,
+over the core:
+
+============== ===== ======== ===== ======= ============== ==================
+Level          Grade Clusters Cells Area    Utilization    Flip-flops by
+                                    (um2)   without, with  clock
+============== ===== ======== ===== ======= ============== ==================
+Port group     base  52       780   72.8    56.08, 56.29%  52 ``clk``
+Planes         base  32       480   44.8    7.34, 7.47%    32 ``clk``
+Top            base  30       450   42.0    92.06, 92.09%  20 ``clk``,
+                                                           10 ``ring_clk``
+Port group     1100  52       780   72.8    56.26, 56.47%  52 ``clk``
+Planes         1100  32       480   44.8    7.46, 7.60%    32 ``clk``
+Top            1100  30       450   42.0    91.90, 91.92%  15 ``clk``,
+                                                           15 ``ring_clk``
+============== ===== ======== ===== ======= ============== ==================
+
+Each level has per cluster: 2 NAND2xp33, 2 NOR2xp33, 2 INVx1 and one each
+of the other ten cells. Repair sized one spare flip-flop of the base port
+group to SDFHx2. The clusters stand on a grid of square bins (10 um in the
+partitions, 20 um in the top), drawn in proportion to the cells that the
+level's first global placement put in each bin: 52 bins on 28 rows in the
+base port group, 32 bins in the planes, and at the top 22 bins, most of them
+at the channels' crossing beside the ring, status and slot logic. The
+pictures ``runs/pictures/LEVEL_spares.png`` show them in red over the cells.
+Each tie drives 30 inputs; the kit's TIELO has no capacitance limit, and
+sign-off's electrical check passes at every level.
+
 Revisions
 =========
 

@@ -43,12 +43,18 @@ $(A1_PLAN) &: $(A1_LAYOUT)/start.odb eco/revision_a1.tcl eco/revision_a1.py $(A1
 # A scratch session read from the patched DEF holds every other net as
 # special wiring and routes the changed nets, and their wiring is spliced
 # into revision A's DEF. The splice fails if a held layer changed.
+# The second session routes the same nets again, and a branch whose wire met
+# a held net in the first joins its reset net at the next nearest segment.
+A1_ROUTE_VARIABLES = A1_TOP_LAYER=$(A1_TOP_LAYER) A1_ROUTE_DEF=$(A1_LAYOUT)/eco/patched.def \
+  A1_ROUTE_NETS=$(A1_LAYOUT)/eco/route_nets.txt A1_NEW_PINS=$(A1_LAYOUT)/eco/new_pins.txt
 $(A1_LAYOUT)/eco/routed_scratch.def $(A1_LAYOUT)/eco/routed_nets.txt $(A1_LAYOUT)/reports/a1_route.txt &: \
 	  $(A1_LAYOUT)/eco/patched.def $(A1_LAYOUT)/eco/route_nets.txt $(A1_LAYOUT)/eco/new_pins.txt eco/revision_a1_route.tcl \
 	  $(A1_INPUTS)
-	$(call layout_run,swf_slice,$(A1_LAYOUT),eco/revision_a1_route.tcl,A1_TOP_LAYER=$(A1_TOP_LAYER) \
-	  A1_ROUTE_DEF=$(A1_LAYOUT)/eco/patched.def A1_ROUTE_NETS=$(A1_LAYOUT)/eco/route_nets.txt \
-	  A1_NEW_PINS=$(A1_LAYOUT)/eco/new_pins.txt,revision_a1_route)
+	rm -f $(A1_LAYOUT)/eco/junction_skip.txt
+	$(call layout_run,swf_slice,$(A1_LAYOUT),eco/revision_a1_route.tcl,$(A1_ROUTE_VARIABLES) A1_ROUTE_FIRST=1,revision_a1_route)
+	touch $(A1_LAYOUT)/eco/junction_skip.txt
+	$(call layout_run,swf_slice,$(A1_LAYOUT),eco/revision_a1_route.tcl,$(A1_ROUTE_VARIABLES) \
+	  A1_JUNCTION_SKIP=$(A1_LAYOUT)/eco/junction_skip.txt,revision_a1_route_second)
 	cat $(A1_LAYOUT)/reports/a1_route.txt
 
 $(A1_LAYOUT)/eco/spliced.def: $(A1_LAYOUT)/start.def $(A1_LAYOUT)/eco/patched.def $(A1_LAYOUT)/eco/routed_scratch.def \

@@ -49,6 +49,14 @@ set unmatched [dict create]
 set branches {}
 set parent [dict create]
 set junctions [dict create]
+# A branch whose wire met a held net beside its junction in an earlier run
+# takes the next nearest segment.
+set skipped {}
+if {[info exists ::env(A1_JUNCTION_SKIP)] && [file exists $::env(A1_JUNCTION_SKIP)]} {
+  set skip_handle [open $::env(A1_JUNCTION_SKIP)]
+  set skipped [split [string trim [read $skip_handle]] \n]
+  close $skip_handle
+}
 set handle [open $::env(A1_ROUTE_NETS)]
 foreach line [split [string trim [read $handle]] \n] {
   lassign [split $line " "] mode name pin_inst pin_name
@@ -68,7 +76,7 @@ foreach line [split [string trim [read $handle]] \n] {
   set box [$iterm getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
+  set candidates {}
   foreach segment [wire_segments [$net getWire]] {
     lassign $segment layer x0 y0 x1 y1
     if {![regexp {^M(\d+)$} [$layer getName] -> level]} {
@@ -82,10 +90,10 @@ foreach line [split [string trim [read $handle]] \n] {
     }
     lassign [lrange $rect 1 end] rx0 ry0 rx1 ry1
     set gap [expr {max(0, $rx0 - $px, $px - $rx1) + max(0, $ry0 - $py, $py - $ry1)}]
-    if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap $rect]
-    }
+    lappend candidates [list $gap $rect]
   }
+  set candidates [lsort -real -index 0 $candidates]
+  set best [lindex $candidates [expr {"a1_branch_$pin_inst" in $skipped && [llength $candidates] > 1 ? 1 : 0}]]
   if {$best eq ""} {
     error "held route: $name has no wire segment from $::cfg(routing.bottom_layer) to below $top_layer for $pin_inst/$pin_name"
   }
@@ -206,7 +214,11 @@ proc release_blockers {} {
     }
   }
   close $handle
-  foreach net [lsort -unique $blockers] {
+  return [release $blockers]
+}
+
+proc release {nets} {
+  foreach net [lsort -unique $nets] {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
@@ -218,7 +230,7 @@ proc release_blockers {} {
     dict set ::changed [$net getName] $net
     lappend ::released [$net getName]
   }
-  return [llength [lsort -unique $blockers]]
+  return [llength [lsort -unique $nets]]
 }
 
 proc route_changed {} {
@@ -258,32 +270,71 @@ close $handle
 # net, so the two touch where the reset net's vias land on that segment,
 # which is no fault. The branches' antennas are checked on the whole nets
 # once they are spliced.
+# Returns the number of faults on the changed nets, and the held nets within
+# the layers of the change that take part in them.
+set faulty_branches {}
+proc route_faults {} {
+  set ::faulty_branches {}
+  set violations 0
+  set partners {}
+  set report [open [layout_output reports/a1_route_drc.rpt]]
+  foreach line [split [read $report] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    set families {}
+    set ours 0
+    set others {}
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set name [string range $source 4 end]
+      if {[dict exists $::changed $name]} {
+        set ours 1
+      } elseif {[dict exists $::releasable $name]} {
+        lappend others [dict get $::releasable $name]
+      }
+      lappend families [expr {[dict exists $::parent $name] ? [dict get $::parent $name] : $name}]
+    }
+    if {$ours && !([llength $families] > 1 && [llength [lsort -unique $families]] == 1 && ![regexp {inst:} $line])} {
+      incr violations
+      lappend partners {*}$others
+      foreach source [regexp -all -inline {net:\S+} $line] {
+        set name [string range $source 4 end]
+        if {[dict exists $::parent $name]} {
+          lappend ::faulty_branches $name
+        }
+      }
+    }
+  }
+  close $report
+  return [list $violations $partners]
+}
+
+# A held net that a new wire cannot clear is routed anew with the changed
+# nets, once, where its own wiring lies within the layers of the change.
+lassign [route_faults] violations partners
+if {$violations && [llength $partners]} {
+  set count [release $partners]
+  puts "held route: $violations faults on the changed nets, $count held nets beside them are routed anew"
+  route_changed
+  write_def [layout_output eco/routed_scratch.def]
+  set handle [open [layout_output eco/routed_nets.txt] w]
+  foreach name [lsort [dict keys $changed]] {
+    if {![dict exists $parent $name]} {
+      puts $handle "route $name"
+    }
+  }
+  foreach branch $branches {
+    puts $handle "branch [join $branch " "]"
+  }
+  close $handle
+  lassign [route_faults] violations partners
+}
 set antennas 0
 dict for {name net} $changed {
   if {![dict exists $parent $name]} {
     incr antennas [check_antennas -net $name]
   }
 }
-set violations 0
-set report [open [layout_output reports/a1_route_drc.rpt]]
-foreach line [split [read $report] \n] {
-  if {![regexp {^\s*srcs:} $line]} {
-    continue
-  }
-  set families {}
-  set ours 0
-  foreach source [regexp -all -inline {net:\S+} $line] {
-    set name [string range $source 4 end]
-    if {[dict exists $changed $name]} {
-      set ours 1
-    }
-    lappend families [expr {[dict exists $parent $name] ? [dict get $parent $name] : $name}]
-  }
-  if {$ours && !([llength $families] > 1 && [llength [lsort -unique $families]] == 1 && ![regexp {inst:} $line])} {
-    incr violations
-  }
-}
-close $report
 set summary [open [layout_output reports/a1_route.txt] w]
 puts $summary "nets_held $held"
 puts $summary "nets_routed [dict size $changed]"
@@ -293,5 +344,12 @@ puts $summary "route_violations_on_changed_nets $violations"
 close $summary
 puts "held route: $antennas antenna violations and $violations routing violations on the changed nets"
 if {$antennas || $violations} {
-  error "held route: the changed nets are not clean"
+  if {[info exists ::env(A1_ROUTE_FIRST)] && [llength $faulty_branches] > 0} {
+    set retry [open [layout_output eco/junction_skip.txt] w]
+    puts $retry [join [lsort -unique $faulty_branches] \n]
+    close $retry
+    puts "held route: the branches [lsort -unique $faulty_branches] take their next junction in the second session"
+  } else {
+    error "held route: the changed nets are not clean"
+  }
 }
