@@ -5,10 +5,11 @@ Integration notes
 These notes are for the chip team that places the slice. The slice is one
 hard block, ``swf_slice``, used eight times on the chip, 492.024 x 401.976 um
 (1.22 to 1). Its ports and registers are in the interface notes and its
-behaviour in the specification. Two revisions are handed over. Revision A is
-the base. Revision B is the next stepping, which changes only the arbitration
-inside the planes. Both have the same outline, ports, pins, clocks, budgets
-and supply bumps.
+behaviour in the specification. Three revisions are handed over. Revision A
+is the base. Revision B is the next stepping, which changes only the
+arbitration inside the planes. Revision A1 is a metal-only stepping of
+revision A's top, in which each port's enable resets to 0. All three have
+the same outline, ports, pins, clocks, budgets and supply bumps.
 
 Every figure below names the run that gave it. "Hand-off of commit d7b8810"
 means the named make target run on the databases of the release run, a clean
@@ -20,8 +21,8 @@ drop).
 Hand-off views
 ==============
 
-``make handoff`` writes one folder a revision, ``build/handoff/A`` and
-``build/handoff/B``. Revision A is taken from each level's layout. Revision B
+``make handoff`` writes one folder a revision, ``build/handoff/A``,
+``build/handoff/B`` and ``build/handoff/A1``. Revision A is taken from each level's layout. Revision B
 is the same top and port groups with the planes of the revision-B ECO, and
 its slice GDS is streamed from the same top DEF with those planes.
 ``make handoff-A`` and ``make handoff-B`` build one revision.
@@ -297,25 +298,26 @@ have only an inverted output, so a chain inverts its data when it holds an
 odd number of flops.
 
 The chain lengths below are the stitching's own counts in the final layouts
-of commit d7b8810 (``scan_chains.txt`` of each level, from the layout
-targets that ``make handoff-A`` builds on), and the scan shift runs of the
-release run shifted a pattern through each of them. Revision B adds one flop
-to each planes chain and so to each of chains 16 to 19.
+of release 1.2 (``scan_chains.txt`` of each level, commit ab5455a), and the
+scan shift runs of that release shifted a pattern through each of them. Every
+spare flip-flop is on its domain's chain, so the chains are longer than in
+release 1.1.1 by the spares. Revision B adds one flop to each planes chain
+and so to each of chains 16 to 19; revision A1 changes no chain.
 
 =========== ============================================ ============= =============
 Chains      Contents                                     Revision A    Revision B
 =========== ============================================ ============= =============
-0 to 15     a port group chain and one top register      3,193 to      as A
-                                                         3,194
-16 to 19    a planes chain and the top's registers       1,387 to      1,388 to
-                                                         1,388         1,389
-20          the ring (``ring_clk``)                      1,071         as A
+0 to 15     a port group chain and one top register      3,206 to      as A
+                                                         3,207
+16 to 19    a planes chain and the top's registers       1,400 to      1,401 to
+                                                         1,401         1,402
+20          the ring (``ring_clk``)                      1,081         as A
 =========== ============================================ ============= =============
 
-Inside the partitions a port group chain holds 3,192 to 3,193 flops and a
-planes chain 97 to 98 (chain 0 holds 98). The revision-B figures come
-from ``make scan-shift-revb`` on the ECO of the release planes, which
-shifted a pattern through all 4 planes chains and all 21 slice chains.
+Inside the partitions a port group chain holds 3,205 to 3,206 flops and a
+planes chain 105 to 106 (chain 0 holds 106). The revision-B figures come
+from ``make scan-shift-revb`` on the ECO of the release planes, whose chains
+hold 106 to 107.
 
 Pin orders
 ==========
@@ -421,6 +423,28 @@ The ECO of the release planes added 282 cells and moved none (release
 1.0.1 record). Revision B's loop keeps 208.7 ps of setup on the forward half
 at SS, 204.7 ps less than revision A's, and its backward half is unchanged
 within 5 ps (flat timing of the hand-off, above).
+
+Revision A1 is a metal-only stepping of revision A's top. Each port's
+ENABLE resets to 0 instead of 1, so after a ring reset, power-up included,
+software must write every port's ENABLE to 1 before the port takes a cell
+(interface notes, Revisions). For the chip:
+
+- the partitions, the outline, the ports, pins and pin order, the clock tree,
+  every cell and the fill are revision A's, and M5 to M9 with their vias are
+  unchanged; only M1 to M4 and V1 to V3 differ. ``make handoff-A1`` writes
+  ``build/handoff/A1`` with revision A's partition files and A1's top;
+- the change uses 32 spare cells of the top, an INV and an AND2 (or an INV
+  and a NOR2) a ring node, 2.5 to 25.9 um from the enable register that each
+  joins, in the ring domain. The enable registers' setup at SS goes from
+  4,173.4 to 4,135.5 ps and their hold at FF from 52.6 to 68.0 ps on the
+  router's extraction, and the top's hold at FF stays at 12.6 ps there;
+- revision B keeps revision A's enables and is not built on A1.
+
+The base's revision A1 of release 1.2 is not clean: after the splice the
+router's whole-layout checks find one wiring overlap and one via spacing
+fault more than in revision A, both on reset nets that the change taps
+(release 1.2 record). It is not handed over for tape-out until those are
+mended.
 
 The 1100 MHz grade
 ==================
