@@ -279,7 +279,9 @@ handoff-cases: $(handoff_layout_A_swf_port_group)/final.def $(HANDOFF_WORK)/A/sd
 # The handed-over netlists, parasitics and standalone SDCs, read as the
 # integration notes say, time the slice flat, with the dispatch loop's slack
 # of the revision and, in revision B, the slack from its priority registers.
-handoff_flat_options_B := --priority-registers 4
+# Revision B spends the forward half's reserve, so none is asked of it, as in
+# its own flat timing.
+handoff_flat_options_B := --priority-registers 4 --reserve-ps 0
 
 define handoff_flat
 handoff-timing-$(1): $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(1)/$(level).v $(HANDOFF)/$(1)/$(level)_SS.spef) \
