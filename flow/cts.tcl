@@ -202,7 +202,7 @@ if {[info exists ::cfg(clock.insertion_delay)]} {
 # and with their mean at the stated lead over the reference clock pins. The
 # top's payload stage both launches and captures the paths through the planes,
 # and its lead over the port groups' clock pins sets the hold of the paths
-# into it. The tree's own latency moves with the placement, so the lead is
+# into it. The tree's own latency moves with the placement, so that lead is
 # stated and not the latency.
 if {[info exists ::cfg(clock.window_registers)]} {
   foreach scene $corners {
