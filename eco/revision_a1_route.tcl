@@ -252,17 +252,21 @@ if {[catch route_changed message]} {
   route_changed
 }
 
-write_def [layout_output eco/routed_scratch.def]
-set handle [open [layout_output eco/routed_nets.txt] w]
-foreach name [lsort [dict keys $changed]] {
-  if {![dict exists $parent $name]} {
-    puts $handle "route $name"
+# The routed DEF and the list of what the splice takes from it.
+proc write_routed {} {
+  write_def [layout_output eco/routed_scratch.def]
+  set handle [open [layout_output eco/routed_nets.txt] w]
+  foreach name [lsort [dict keys $::changed]] {
+    if {![dict exists $::parent $name]} {
+      puts $handle "route $name"
+    }
   }
+  foreach branch $::branches {
+    puts $handle "branch [join $branch " "]"
+  }
+  close $handle
 }
-foreach branch $branches {
-  puts $handle "branch [join $branch " "]"
-}
-close $handle
+write_routed
 
 # CHECKS
 # Violations are counted on the changed nets alone, since the held metal
@@ -316,17 +320,7 @@ if {$violations && [llength $partners]} {
   set count [release $partners]
   puts "held route: $violations faults on the changed nets, $count held nets beside them are routed anew"
   route_changed
-  write_def [layout_output eco/routed_scratch.def]
-  set handle [open [layout_output eco/routed_nets.txt] w]
-  foreach name [lsort [dict keys $changed]] {
-    if {![dict exists $parent $name]} {
-      puts $handle "route $name"
-    }
-  }
-  foreach branch $branches {
-    puts $handle "branch [join $branch " "]"
-  }
-  close $handle
+  write_routed
   lassign [route_faults] violations partners
 }
 set antennas 0
