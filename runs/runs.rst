@@ -77,6 +77,16 @@ Run                            Level        Stage reached  WNS (ps)  TNS (ps)  H
 ``release_1_1_1`` grade        top          sign-off       +29.8 (1) 0         +6.3    1,135 tracks  0     3,344 + blocks   3a9dc79
 ``release_1_1_1`` flat timing  slice grade  sign-off's RC  +33.4     0         +6.3    \-            \-    \-               3a9dc79
 ``release_1_1_1`` flat timing  slice grade  hand-off views +26.0     0         +6.4    \-            \-    \-               3a9dc79
+``release_1_2`` revision A     port group   sign-off       +7.7 (1)  0         +5.8    3 tracks      0     7,159 + 8 SRAMs  ab5455a
+``release_1_2`` revision A     planes       sign-off       -2.6 (1)  -4.2      +12.2   422 tracks    0     2,517            ab5455a
+``release_1_2`` revision A     top          sign-off       +25.0 (1) 0         +12.4   13 tracks     0     3,710 + blocks   ab5455a
+``release_1_2`` revision B     planes       sign-off       -33.4 (1) -59.0     +12.4   \-            0     2,550            3a18041
+``release_1_2`` revision A1    top          sign-off       +25.0 (1) 0         +12.4   \-            1     3,710 + blocks   e81fe7a
+``release_1_2`` grade          port group   sign-off       +15.1 (1) 0         +9.7    2 tracks      0     7,224 + 8 SRAMs  ab5455a
+``release_1_2`` grade          planes       sign-off       +11.1 (1) 0         +9.2    570 tracks    0     2,561            ab5455a
+``release_1_2`` grade          top          sign-off       +28.6 (1) 0         +8.5    849 tracks    0     3,393 + blocks   ab5455a
+``release_1_2`` flat timing    slice A      sign-off's RC  +31.0     0         +11.0   \-            \-    \-               3a18041
+``release_1_2`` flat timing    slice grade  sign-off's RC  +25.2     0         +8.4    \-            \-    \-               3a18041
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 
 Records, each under its own title beside this table:
@@ -123,6 +133,10 @@ Records, each under its own title beside this table:
 - Release 1.1.1 (commit 3a9dc79): the grade's top with its payload stage
   placed by its links, its clock window and hold repair, the views' gap,
   the global-route overflow of every level and the grade's mutant survivors.
+- Release 1.2 (commit ab5455a, with runs on the same build at 3a18041 and
+  e81fe7a): spare cells at every level of both grades, revision B on the
+  planes with spares, revision A1 built from spares, and each level against
+  release 1.1.1.
 
 (1) Sign-off's own figure. (2) Only the checks named in the record. (3) Every
 figure as in release 1.0.1's rows, from the same layouts. (4) Tracks over the
