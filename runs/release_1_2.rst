@@ -48,10 +48,15 @@ Verdicts
    SIGNOFF FAIL swf_planes_revb (not signed off): 26 passed; failed: slack; open: goals; not applicable: macros, antenna, rebuilt, levels, faults, record
    SIGNOFF FAIL swf_slice_a1 (not signed off): 27 passed; failed: routing, levels; open: goals; not applicable: antenna, rebuilt, faults, record
 
-Revision B's slice run (``signoff/swf_slice_revb.toml``) had not ended when
-this record was written, so its verdict is not in it, and the
-``swf_slice_revb`` rows of ``runs/signoff.csv`` are still release 1.1.1's.
-Its levels check reads revision B's failed planes run. Flat timing of
+Revision B's slice run (``signoff/swf_slice_revb.toml``) ended after the
+rest, with the same frame as the others:
+
+.. code-block:: text
+
+   SIGNOFF FAIL swf_slice_revb (not signed off): 28 passed; failed: levels; open: goals; not applicable: antenna, rebuilt, faults, record
+
+Its levels check reads revision B's failed planes run; its frozen table
+against revision A's top passed. Flat timing of
 revision B on the router's extraction (``make flat-timing-revb``) passes 47
 items: setup +29.5 ps at SS, hold +11.0 ps at FF, forward half +168.8 ps.
 
