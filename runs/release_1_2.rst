@@ -49,7 +49,7 @@ Verdicts
    SIGNOFF FAIL swf_slice_a1 (not signed off): 27 passed; failed: routing, levels; open: goals; not applicable: antenna, rebuilt, faults, record
 
 Revision B's slice run (``signoff/swf_slice_revb.toml``) ended after the
-rest, with the same frame as the others:
+rest:
 
 .. code-block:: text
 
