@@ -289,6 +289,7 @@ proc route_faults {} {
     set families {}
     set ours 0
     set others {}
+    set branches_here {}
     foreach source [regexp -all -inline {net:\S+} $line] {
       set name [string range $source 4 end]
       if {[dict exists $::changed $name]} {
@@ -296,17 +297,15 @@ proc route_faults {} {
       } elseif {[dict exists $::releasable $name]} {
         lappend others [dict get $::releasable $name]
       }
+      if {[dict exists $::parent $name]} {
+        lappend branches_here $name
+      }
       lappend families [expr {[dict exists $::parent $name] ? [dict get $::parent $name] : $name}]
     }
     if {$ours && !([llength $families] > 1 && [llength [lsort -unique $families]] == 1 && ![regexp {inst:} $line])} {
       incr violations
       lappend partners {*}$others
-      foreach source [regexp -all -inline {net:\S+} $line] {
-        set name [string range $source 4 end]
-        if {[dict exists $::parent $name]} {
-          lappend ::faulty_branches $name
-        }
-      }
+      lappend ::faulty_branches {*}$branches_here
     }
   }
   close $report
