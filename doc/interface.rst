@@ -53,8 +53,8 @@ Ingress
 - ``ingress_first`` high on an accepted beat starts a new cell and discards a
   partial one. Unflagged beats with no cell in progress are dropped.
 - A cell whose active bit (header bit 31) is clear is accepted and discarded.
-- While the port is disabled it finishes the cell in progress and then holds
-  ``ingress_ready`` low.
+- While the port is disabled it finishes the cell in progress, also one that
+  a flagged beat restarts, and then holds ``ingress_ready`` low.
 
 Egress
 ------
@@ -63,6 +63,8 @@ Egress
   one ingress port to one egress port leave in the order they were accepted.
 - While the port is disabled, ``egress_valid`` is low and its queued and
   arriving cells are discarded.
+- ``egress_valid``, ``egress_first`` and ``egress_data`` are driven from
+  registers.
 
 Where requests meet
 ===================
@@ -78,6 +80,14 @@ element ask for one output        number) wins. Revision B: the upper input wins
                                   misrouted with its activity cleared and fails
                                   on that plane. It tries the next plane with
                                   the same header.
+Two ports that meet on one        Revision A and A1 can starve the lower one.
+element output on every plane     With port i sending every cell to port
+(a permutation)                   perm[i], perm = 9 2 3 14 13 5 7 4 8 10 6 0
+                                  12 11 1 15, port 10 wins the stage-0 output
+                                  that it shares with port 11 on all four
+                                  planes, and port 11 carries 6.7 Gb/s at 15
+                                  cells in 16 slots and none at one cell a
+                                  slot. Revision B carries every port.
 Several cells for one egress      Planes deliver in plane order. At most
 port in one slot                  ``deliver_free`` cells are delivered; the rest
                                   fail at the last stage and retry.
@@ -92,12 +102,13 @@ Egress write and drain read       Never in one cycle: writes fall on fixed
 Ring read during a core reset     Status registers answer not available;
                                   enables answer normally.
 Ring write of an enable during a  Takes effect in the ring domain at once. It
-core reset                        reaches the core two to three clk cycles later
-                                  and is used from the first cycle out of reset.
+core reset                        reaches the core as any enable write does
+                                  (specification, Register ring) and is used
+                                  from the first cycle out of reset.
 Port disabled with cells queued   Its ingress queue is still dispatched. Its
-                                  ingress refuses new cells from the next cell
-                                  boundary. Its egress discards queued and
-                                  arriving cells.
+                                  ingress holds ``ingress_ready`` low once no
+                                  cell is in progress. Its egress discards
+                                  queued and arriving cells.
 Ring reset alone                  Enables return to their reset value, which is 0
                                   in revision A1. Frames in flight are lost.
 Core reset alone                  All queues empty, counters and high-water
@@ -144,16 +155,18 @@ Access                          Status    Data on exit
 =============================== ========= ==========================================
 ENABLE read or write            1         read: the enable; write: the write data
 FAIL_COUNT write                3         0
-high-water mark write           1, or 2   the write data (0 with status 2); any
-                                when not  write clears the mark, whatever its data
-                                available
+high-water mark write           1, or 2   the write data (0 with status 2). A write
+                                when not  answered 1 clears the mark, whatever its
+                                available data. A write answered 2 is not applied.
 status read, not available      2         0
 address 64 and above            0         the frame passes unchanged
 =============================== ========= ==========================================
 
 Status reads return the value at the last completed copy, which is at most
-about 12 ring cycles old while the core is running. A clear takes effect at
-the next copy; a read before that can still return the old value.
+about 12 ring cycles old while the core is running. A clear is applied at
+the capture of the first request raised from the write on, and that copy
+shows the mark restarted from the depth at the capture; a read before it can
+still return the old value.
 
 Revisions
 =========

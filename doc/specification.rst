@@ -55,7 +55,12 @@ Plane count
 With upper-input-wins and identical planes, port 15 is the lower input of
 every element it enters. The reference model at three planes gives port 15
 less than the port share under uniform traffic, so the slice has four planes.
-The figures are in the runs table.
+The figures are in the runs table. Under a permutation, four planes can
+still starve a port in revision A: with port i sending every cell to port
+perm[i], perm = 9 2 3 14 13 5 7 4 8 10 6 0 12 11 1 15, port 10 wins the
+stage-0 output that it shares with port 11 on all four planes of every slot,
+so port 11 carries 6.7 Gb/s at 15 cells in 16 slots and none at one cell a
+slot, while revision B carries every port at both loads.
 
 Slot timeline
 =============
@@ -401,17 +406,23 @@ changes while the ring may copy it. A clear of a high-water mark restarts the
 mark from the present depth; clears written while a request is out go with
 the next request.
 
-The core side keeps a core-running flag, which stays low for 64 clk cycles
-after a core reset, so that the ring sees even a one-cycle reset. A copy is
-valid only if the ring saw the core running when it was made. A read of a
-status register is answered as not available from about 2 ring cycles after
-``rst_n`` falls until 12 to 14 ring cycles after it rises, and while a request
-has waited more than 64 ring cycles (a stopped clk). The request is never
-abandoned, so the four-phase order always holds.
+The core side keeps a core-running flag, which rises 68 clk cycles after the
+edge at which ``rst_n`` is first seen high (four cycles to leave reset, then
+64), so that the ring sees even a one-cycle reset, and which reaches the ring
+domain through two flops. A copy is valid only if the ring saw the core
+running when it was made. With a copy every 6 to 7 ring cycles, a read of a
+status register is therefore answered as not available from 2.4 to 3.5 ring
+cycles after ``rst_n`` falls until 9.7 to 15.8 ring cycles after it rises, at
+a 1.0 ns ``clk`` and a 10 ns ``ring_clk`` (9.1 to 15.2 at the 1100 MHz
+grade's 909 ps, with the same fall), and while a request has waited more
+than 64 ring cycles (a stopped clk). The request is never abandoned, so the
+four-phase order always holds.
 
 Port enables are ring-domain registers and reach the core through two-flop
-synchronizers without reset, so a write takes effect in the core two to three
-clk cycles after it, whatever the core's reset.
+synchronizers without reset, whatever the core's reset. Node k makes a write
+at the end of the ring cycle in which it takes the frame (X+k for a frame
+offered in X), and ``ingress_ready`` and the egress use the new enable from
+the third clk edge after that.
 
 Revision A1 enables
 -------------------

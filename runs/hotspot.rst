@@ -165,6 +165,43 @@ Checks seen to fail
   tests/cases/bench_runs_revision_b.txt`` in the repository, and the other in
   the revision-B copy).
 
+A permutation
+=============
+
+A permutation offers no egress port more than one port's cells, yet
+revision A can still leave a port without service. Ingress port i sends every
+cell to egress port perm[i], perm = 9 2 3 14 13 5 7 4 8 10 6 0 12 11 1 15,
+with ``egress_ready`` high on every port and every port enabled. The
+reference model (``model.traffic.run``) was run on commit 7898e4f for 300
+slots at one cell a slot, counting each port's accepted cells in slots 100
+to 299, and for 1,700 slots at 15 cells in 16 slots, every port skipping
+the same slot of 16, counting slots 100 to 1,699:
+
+=========================== =============== ===============
+Load                        Revision A      Revision B
+=========================== =============== ===============
+One cell a slot, 26.67 Gb/s port 11: 0 of   every port 200
+                            200 cells;      of 200
+                            the others 200
+15 in 16 slots, 25 Gb/s     port 11: 6.67   every port 25.0
+                            Gb/s; the       Gb/s
+                            others 25.0
+=========================== =============== ===============
+
+Port 10 (to 6) and port 11 (to 0) meet at one stage-0 element and ask for
+its output 0. A hook on the model's plane attempt counted both active in all
+800 attempts of the last 200 slots at one cell a slot, so port 10, the upper
+input, won every one: it loses planes 0 to 2 further on and succeeds on
+plane 3, and so is active on all four planes of every slot. At 15 in 16
+slots port 11 gets one cell in four slots, and its source held 1,139 cells
+that the ingress had not taken by the end of the run; how port 10 leaves it
+those slots was not traced. Revision B's swapped priority lets port 11 win
+in the odd-numbered attempts. The requirements set
+upper-input-wins, identical planes and no randomizer stage for the base, so
+this is documented in the specification (Plane count), the interface notes
+(Where requests meet), the integration notes and the README, and the RTL is
+unchanged. The testbench was not run on this traffic.
+
 What was not run
 ================
 
