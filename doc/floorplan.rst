@@ -570,17 +570,21 @@ pins by the latency that their timing views give.
 Level            Stated, SS   After the tree,   Routed, SS / FF   Tree skew
                               SS / FF
 ================ ============ ================= ================= ==========
-port group       257 ps       251 / 169 ps      234 / 157 ps      14 ps
-planes           113 ps       115 / 74 ps       122 / 78 ps       4 ps
-top, clk         none         365 / 249 ps      330 / 223 ps      31 ps
-top, ring_clk    none         244 / 166 ps      226 / 153 ps      12 ps
+port group       257 ps       275.8 / 183.5 ps  252.8 / 167.8 ps  21.5 ps
+planes           124 ps       116.8 / 70.2 ps   121.1 / 72.5 ps   10.2 ps
+top, clk         none         392.7 / 269.8 ps  365.3 / 248.6 ps  21.9 ps
+top, ring_clk    none         226.4 / 154.2 ps  210.1 / 142.2 ps  9.7 ps
 ================ ============ ================= ================= ==========
 
-The figures are the mean arrival at each level's own registers, and the tree
-skew is the tree builder's own figure before routing. The top's tree reaches
-the partitions' clock pins after about 110 to 140 ps, and the views add their
-routed insertion delay to that, so the partitions' registers and the top's
-own meet within the top's skew.
+The stated figures are those of the flow's settings, which the clock stage
+holds within 20 ps. The other figures are the layouts of release 1.2, as the
+clock stage and the last stage of the routed database (after its ECO round)
+measure them: the mean arrival at each level's own registers, and the tree
+skew as the tree builder reports it before routing (release 1.2 record,
+section Hand-off figures). The top's tree reaches the port groups' clock pins
+after 112 to 138 ps at SS and the planes' after 242 to 278 ps, and the views
+add their routed insertion delay to that, so the partitions' registers and
+the top's own meet within the top's skew.
 
 All four port groups are copies of one layout, so their port registers share
 one latency, and the top's tree delivers the clock to the four clock pins at
