@@ -11,21 +11,23 @@ arbitration inside the planes. Revision A1 is a metal-only stepping of
 revision A's top, in which each port's enable resets to 0. All three have
 the same outline, ports, pins, clocks, budgets and supply bumps.
 
-Every figure below names the run that gave it. "Hand-off of commit d7b8810"
-means the named make target run on the databases of the release run, a clean
-clone of that commit. Sign-off's own slack and power are not repeated here;
-they are in the release 1.0.1 record, which is written from the sign-off run
-of the same commit. Only the static drop is given here too (Supply and static
-drop).
+Every figure below names the run that gave it. "Hand-off of release 1.2"
+means the named make target run on release 1.2's databases as a clean clone
+of commit 7898e4f builds them again. That commit changes no layout input of
+release 1.2, and its hand-off gave the release's hand-off figures again to
+the 0.1 ps (release 1.2 record, section Hand-off figures). Sign-off's own
+slack and power are not repeated here; they are in the release 1.2 record.
+Only the static drop is given here too (Supply and static drop).
 
 Hand-off views
 ==============
 
 ``make handoff`` writes one folder a revision, ``build/handoff/A``,
-``build/handoff/B`` and ``build/handoff/A1``. Revision A is taken from each level's layout. Revision B
-is the same top and port groups with the planes of the revision-B ECO, and
-its slice GDS is streamed from the same top DEF with those planes.
-``make handoff-A`` and ``make handoff-B`` build one revision.
+``build/handoff/B`` and ``build/handoff/A1``. Revision A is taken from each
+level's layout. Revision B is the same top and port groups with the planes of
+the revision-B ECO, and its slice GDS is streamed from the same top DEF with
+those planes. ``make handoff-A``, ``make handoff-B`` and ``make handoff-A1``
+build one revision.
 
 ====================================== ==================================================
 File                                   Contents
@@ -89,20 +91,21 @@ File                                   Contents
   die (``flow/die_shapes.py``). The top's rows start one row height inside
   its die, so that its rails, power grid and cell wells stay inside it.
 
-The standalone SDCs of the hand-off of commit d7b8810 (``make handoff``)
-read back as follows, worst slack over SS, TT and FF:
+The standalone SDCs of the hand-off of release 1.2 (``make handoff``) read
+back as follows, worst slack over SS, TT and FF on the partitions' views:
 
 ======== ====== ============ =========== ==========
 Revision Mode   Constraints  Setup       Hold
 ======== ====== ============ =========== ==========
-A        func   6,793        +57.4 ps    +8.2 ps
-A        shift  6,795        +471.8 ps   +8.2 ps
-B        func   6,793        +57.4 ps    +8.2 ps
-B        shift  6,795        +471.8 ps   +8.2 ps
+A        func   6,793        +27.7 ps    +12.6 ps
+A        shift  6,795        +355.4 ps   +12.6 ps
+B        func   6,793        +27.7 ps    +12.6 ps
+B        shift  6,795        +355.4 ps   +12.6 ps
+A1       func   6,793        +27.7 ps    +12.6 ps
+A1       shift  6,795        +355.4 ps   +12.6 ps
 ======== ====== ============ =========== ==========
 
-The two revisions read the same: the worst paths of both modes lie outside
-the planes.
+The three revisions read the same.
 
 ``make handoff-cases`` runs these checks on their bad inputs in
 ``tests/cases`` and passes only when each fails as it must.
@@ -110,38 +113,44 @@ the planes.
 Flat timing of the hand-off
 ---------------------------
 
-``make handoff-timing-A`` (or ``-B``) times the slice flat from the handed-over
-netlists, SPEF and standalone SDCs alone, read as above. The loop columns are
-the dispatch loop's two halves (setup, hold). On the hand-off of commit
-d7b8810:
+``make handoff-timing-A`` (or ``-B``, ``-A1``) times the slice flat from the
+handed-over netlists, SPEF and standalone SDCs alone, read as above. The loop
+columns are the dispatch loop's two halves (setup, hold). On the hand-off of
+release 1.2:
 
 ======== ====== ====== ========== ========== ================== ==================
 Revision Mode   Corner Setup      Hold       Loop forward       Loop backward
                                              (setup, hold)      (setup, hold)
 ======== ====== ====== ========== ========== ================== ==================
-A        func   SS     +57.2 ps   +33.2 ps   +413.4, +110.0 ps  +253.2, +163.9 ps
-A        func   FF     +301.6 ps  +8.4 ps    +627.3, +55.5 ps   +544.3, +74.9 ps
-A        shift  SS     +471.8 ps  +33.2 ps   \-                 \-
-A        shift  FF     +738.6 ps  +8.4 ps    \-                 \-
-B        func   SS     +57.2 ps   +33.2 ps   +208.7, +112.4 ps  +248.6, +164.1 ps
-B        func   FF     +301.6 ps  +8.4 ps    +519.5, +58.1 ps   +543.6, +75.0 ps
-B        shift  SS     +471.8 ps  +33.2 ps   \-                 \-
-B        shift  FF     +738.6 ps  +8.4 ps    \-                 \-
+A        func   SS     +27.7 ps   +27.6 ps   +390.0, +97.3 ps   +226.9, +172.4 ps
+A        func   FF     +266.6 ps  +11.0 ps   +609.8, +56.9 ps   +542.9, +72.1 ps
+A        shift  SS     +355.4 ps  +27.6 ps   \-                 \-
+A        shift  FF     +657.6 ps  +11.0 ps   \-                 \-
+B        func   SS     +27.7 ps   +27.6 ps   +168.8, +113.1 ps  +225.6, +172.7 ps
+B        func   FF     +266.6 ps  +11.0 ps   +469.3, +62.5 ps   +543.0, +72.2 ps
+B        shift  SS     +355.4 ps  +27.6 ps   \-                 \-
+B        shift  FF     +657.6 ps  +11.0 ps   \-                 \-
+A1       func   SS     +27.7 ps   +27.6 ps   +390.0, +97.3 ps   +226.9, +172.4 ps
+A1       func   FF     +266.6 ps  +11.0 ps   +609.8, +56.9 ps   +542.9, +72.1 ps
+A1       shift  SS     +355.4 ps  +27.6 ps   \-                 \-
+A1       shift  FF     +657.6 ps  +11.0 ps   \-                 \-
 ======== ====== ====== ========== ========== ================== ==================
 
-All 39 items of ``make handoff-timing-A`` and all 43 of ``-B`` passed, and
-every driver had its parasitics (24 output pins in revision A and 63 in
-revision B drive no net or a net without loads). The forward half keeps
-413.4 ps at SS, which is more than the 200 ps that revision B spends there.
-Revision B's flat timing also times the path from the four
-``priority_lower`` registers into the elements, which keeps +59.8 ps setup
-and +100.8 ps hold at SS and +443.6 ps and +40.7 ps at FF. These figures
-rest on the layout's own extraction, and the port budgets count from the
-top's reference register as the standalone SDC gives it. The worst hold at
-FF (+8.4 ps) runs from the ``egress_ready[15]`` input into the egress of
-port group 3, and the worst setup at SS from the ``egress_ready[0]`` input
-into the egress of port group 0. Sign-off's own flat timing, on its own
-extraction, is in the release 1.0.1 record.
+All 43 items of ``make handoff-timing-A`` and of ``-A1`` and all 47 of ``-B``
+passed, and every driver had its parasitics (3,530 output pins in revision A,
+3,563 in revision B and 3,498 in revision A1 drive no net or a net without
+loads, most of them the open outputs of the 3,510 unused spare gates, 3,478 in
+revision A1). The forward half keeps 390.0 ps at SS, which is more than the
+200 ps that revision B spends there. Revision B's flat timing also times the
+path from the four ``priority_lower`` registers into the elements, which keeps
++57.8 ps setup and +112.2 ps hold at SS and +434.0 ps and +46.2 ps at FF.
+These figures rest on the layout's own extraction, and the port budgets count
+from the top's reference register as the standalone SDC gives it. The worst
+setup at SS runs from the ``egress_ready[3]`` input into the egress of port
+group 0, and the worst hold at FF (+11.0 ps) is a scan path inside port group
+2, from a dispatcher's ``attempt`` register into the next register of its
+chain. Sign-off's own flat timing, on its own extraction, is in the release
+1.2 record.
 
 Clocks and latencies
 ====================
@@ -165,44 +174,46 @@ write them at FF, so their clock pins are the earliest sinks of a port group
 and of the slice.
 
 The figures below are the earliest and latest rising edge at the clock
-sinks with the 5% derates, from the hand-off of commit d7b8810
+sinks with the 5% derates, from the hand-off of release 1.2
 (``make handoff``, whose view check writes them for each level). The views
 are read at a 20 ps slew at the clock pin. The top's mean is that of the
 top's own registers, which the port budgets count from, as the SDC step of
-``make handoff`` writes it with the SDC's driver on the clock. Both
-revisions give the same figures within 0.4 ps (the planes' own sinks).
+``make handoff`` writes it with the SDC's driver on the clock. The three
+revisions give the same figures, except that revision B's planes have their
+latest sink up to 0.6 ps later (102.0 ps at SS).
 
 ======================================== ============= ============= =============
 Insertion delay (ps)                     SS            TT            FF
 ======================================== ============= ============= =============
-slice ``clk`` pin to sinks (view)        239 to 373    191 to 300    166 to 265
-slice ``clk`` pin, top's mean            344.8         271.6         233.4
-slice ``ring_clk`` pin to sinks (view)   190 to 213    150 to 171    128 to 149
-slice ``ring_clk`` pin, top's mean       207.9         163.2         139.8
-port group ``clk`` pin to sinks (view)   123 to 245    98 to 196     84 to 173
-planes ``clk`` pin to sinks (view)       83 to 98      64 to 78      54 to 67
+slice ``clk`` pin to sinks (view)        201 to 383    164 to 307    144 to 269
+slice ``clk`` pin, top's mean            365.3         288.5         248.6
+slice ``ring_clk`` pin to sinks (view)   183 to 205    147 to 166    128 to 146
+slice ``ring_clk`` pin, top's mean       210.1         165.5         142.2
+port group ``clk`` pin to sinks (view)   91 to 262     75 to 208     66 to 181
+planes ``clk`` pin to sinks (view)       86 to 101     66 to 79      55 to 68
 ======================================== ============= ============= =============
 
 The early figures of the port group and of the slice's ``clk`` are those of
 the SRAM clock pins, which are clocked ahead of the registers that write
 them.
 
-The same flat timing (``make handoff-timing-A``, commit d7b8810) puts the
-5,360 port registers of the four port groups at these clock arrivals, early
-and late with the derates:
+The same flat timing (``make handoff-timing-A``, hand-off of release 1.2)
+puts the 5,360 port registers of the four port groups at these clock
+arrivals, early and late with the derates; revisions B and A1 give the same:
 
 ====== ====== ======== ================ =================== ===================
 Corner Edge   Mean     Range            Port groups 0 and 1 Port groups 2 and 3
 ====== ====== ======== ================ =================== ===================
-SS     early  332.4 ps 321.3 to 342.8   328.9, 328.9        335.7, 336.2
-SS     late   388.0 ps 372.8 to 399.3   383.8, 383.9        391.8, 392.3
-FF     early  230.2 ps 220.6 to 242.4   226.7, 226.8        233.4, 233.9
-FF     late   266.3 ps 255.6 to 281.3   262.2, 262.3        270.1, 270.5
+SS     early  335.7 ps 320.1 to 346.3   332.2, 332.3        339.1, 339.0
+SS     late   396.3 ps 372.2 to 411.8   392.3, 392.4        400.3, 400.2
+FF     early  231.8 ps 221.1 to 243.4   228.5, 228.5        235.1, 235.0
+FF     late   271.2 ps 255.2 to 285.8   267.4, 267.4        275.0, 274.9
 ====== ====== ======== ================ =================== ===================
 
-Every port register lies within 15.2 ps of its row's mean, against the
-30 ps window of ASAP7's port skew. Port groups 2 and 3 sit about 7 to 8 ps
-later than 0 and 1, as the top's tree delivers their clock pins later.
+Every port register lies within 24.1 ps of its row's mean (SS, late; 15.9 ps
+in the other rows), against the 30 ps window of ASAP7's port skew. Port
+groups 2 and 3 sit about 7 to 8 ps later than 0 and 1, as the top's tree
+delivers their clock pins later.
 
 Resets
 ======
@@ -219,16 +230,17 @@ its next cell. The specification gives the cycles each reset takes.
 Port budgets
 ============
 
-Every budget counts from the clock arrival at one register of the top, the
-one nearest the top's mean at SS, TT and FF (the table above). In the
-standalone SDCs of the hand-off of commit d7b8810 this register is the
-``-reference_pin`` of each delay, the same in both modes
-(``u_payload_stage.dispatch_data_out[1896]$_DFF_P_/CLK`` for ``clk``,
-``u_ring_control.egress_hwm[63]$_DFFE_PP_/CLK`` for ``ring_clk``). Measured
-from the clock pin, an input may therefore arrive about 400 + 345 = 745 ps
-after the edge at SS. All inputs are driven by a ``BUFx2_ASAP7_75t_R``, all
-outputs see 4 fF, and the clock uncertainty is 30 ps for setup and 8 ps for
-hold.
+Every budget counts from the clock arrival at one register of the top, the one
+nearest the top's mean at SS, TT and FF (the table above). In the standalone
+SDCs of the hand-off of release 1.2 this register is the ``-reference_pin`` of
+each delay, the same in both modes
+(``u_port_status.holding_fail_count[14]$_DFFE_PP_/CLK`` for ``clk``;
+``u_ring_control.egress_hwm[60]$_DFFE_PP_/CLK`` for ``ring_clk`` in revisions
+A and B, and ``u_ring_control.ingress_hwm[82]$_DFFE_PP_/CLK`` in revision A1,
+at the same mean). Measured from the clock pin, an input may therefore arrive
+about 400 + 365 = 765 ps after the edge at SS. All inputs are driven by a
+``BUFx2_ASAP7_75t_R``, all outputs see 4 fF, and the clock uncertainty is 30
+ps for setup and 8 ps for hold.
 
 ========================================== ========= ====== ====================== ==============
 Ports                                      Clock     Mode   Input delay (max, min) Output delay
@@ -251,10 +263,10 @@ Ports                                      Clock     Mode   Input delay (max, mi
 ========================================== ========= ====== ====================== ==============
 
 The timing views give what the layout achieves, which is more than the
-budget on most ports. In the SS view of the hand-off of commit d7b8810, with
-sharp edges, the setup of ``ingress_data[0]`` is -78 ps (rising data) and
--98 ps (falling) against the ``clk`` pin, so data may come up to about
-1,080 ps after the edge, where the budget allows 745 ps. Time the chip
+budget on most ports. In revision A's SS view of the hand-off of release
+1.2, with sharp edges, the setup of ``ingress_data[0]`` is -47 ps (rising
+data) and -77 ps (falling) against the ``clk`` pin, so data may come up to
+about 1,047 ps after the edge, where the budget allows 765 ps. Time the chip
 against the views, and hold the segmenters and reassembly logic to the
 budgets, which are what sign-off closes the slice against.
 
@@ -274,15 +286,16 @@ from the top's final DEF.
 
 The 3% static drop limit of each rail is shared as 2% for the top's grid and
 1% inside each partition, since the drops add. The drops of each rail at each
-level are those of the sign-off run of commit d7b8810 (release 1.0.1
-record), with the planes of revision B in brackets:
+level are those of sign-off on release 1.2's layouts, as commit 7898e4f
+builds them again (release 1.2 record, section Hand-off figures), with the
+planes of revision B in brackets:
 
 ========== =========== =========== ============== ================
 Rail       Top         Port group  Planes         Top and worst
                                                   partition
 ========== =========== =========== ============== ================
-VDD        1.13%       0.75%       0.71% (0.60%)  1.89%
-VSS        1.21%       0.89%       0.64% (0.50%)  2.09%
+VDD        1.13%       0.71%       0.74% (0.59%)  1.87%
+VSS        1.20%       0.94%       0.62% (0.45%)  2.14%
 ========== =========== =========== ============== ================
 
 Sign-off takes ideal supplies at the bumps, so the drop of the chip's own grid
@@ -419,10 +432,12 @@ input take turns, slot by slot, from one new register in each plane
 - revision B is an ECO on revision A's routed planes (``eco/``), so the
   planes' outline, pins, grid and every untouched cell are revision A's.
 
-The ECO of the release planes added 282 cells and moved none (release
-1.0.1 record). Revision B's loop keeps 208.7 ps of setup on the forward half
-at SS, 204.7 ps less than revision A's, and its backward half is unchanged
-within 5 ps (flat timing of the hand-off, above).
+The ECO of the release planes added 282 cells, moved none and took no spare
+(release 1.2 record). Revision B's loop keeps 168.8 ps of setup on the
+forward half at SS, 221.2 ps less than revision A's, and its backward half
+is unchanged within 1.3 ps (flat timing of the hand-off, above). The planes
+of revision B miss their own setup budget at SS by 33.4 ps in sign-off
+(What is not signed off).
 
 Revision A1 is a metal-only stepping of revision A's top. Each port's
 ENABLE resets to 0 instead of 1, so after a ring reset, power-up included,
@@ -461,13 +476,15 @@ files and checks as revision A's. For the chip:
   between the clocks. The ring ports, scan shift and ``ring_clk`` are as in
   the base. The standalone SDCs carry these figures;
 - the timing views, netlists and SPEF are the grade's own. Flat timing of the
-  hand-off (``make GRADE=1100 handoff-timing-A``, release 1.1.1, commit
-  3a9dc79) keeps +26.0 ps of setup at SS and +6.4 ps of hold at FF, and the loop's
-  forward half +310.3 ps at SS;
-- the static drop is 1.32% at the top and 2.08% with the planes, with the
-  SRAMs at 2.2 mW each (release 1.1.1 record);
-- the slice draws 235.2 mW on the bench's workload against 214.2 mW in the
-  base, as sign-off estimates it (SRAMs by their Liberty);
+  hand-off (``make GRADE=1100 handoff-timing-A``, hand-off of release 1.2)
+  keeps +23.6 ps of setup at SS and +8.2 ps of hold at FF, and the
+  loop's forward half +329.8 ps at SS;
+- the static drop of the worse rail is 1.32% at the top, 0.69% in the planes
+  and 0.40% in the port group (release 1.2 record), so at most 2.01% with a
+  partition, with the SRAMs at the 2.2 mW each that the grade's limits set;
+- the slice draws 236.1 mW on the bench's workload against 212.9 mW in the
+  base, as sign-off estimates it (SRAMs by their Liberty, release 1.2
+  record);
 - the top's payload registers stand at the planes' pins, so the payload
   through the planes keeps over 110 ps of setup at SS in flat timing. The
   chip's clock to the slice's ``clk`` port is as in the base.
@@ -478,45 +495,60 @@ B is not built for the grade.
 What is not signed off
 ======================
 
-Neither revision is signed off as a whole. Sign-off's own figures of the
-release run are in the release 1.0.1 record. The port group passed (SIGNOFF
-PASS); the planes and the slice of both revisions are OPEN, and every open
-item is one of these, as ``signoff/pending`` and the README list them:
+No revision of release 1.2 is signed off as a whole. Sign-off's own figures
+of the release run are in the release 1.2 record. The port group passed
+(SIGNOFF PASS) in both grades. The base planes miss setup at SS, by 2.6 ps
+in revision A and by 33.4 ps in revision B, on the dispatch loop's forward
+half, and the slices of both revisions fail only their levels check, which
+reads the planes' runs. Revision A1 fails on one V3 cut spacing fault and
+its levels check, and its own layout checks also find one wiring overlap
+(Revisions). The 1100 MHz grade's planes and slice are OPEN only on
+the outline rows. Flat timing across the hierarchy passes in every revision
+(above). Every failed or open item is one of these, as ``signoff/pending``
+and the README list them:
 
-- the planes' 54% utilization target, at about 8% (8.1% placed, in the
-  floorplan notes), and the ``die_area_um2`` outline goals of the planes
-  (35,009 um2 against at most 6,100) and of the slice (197,782 um2 against
-  at most 170,000), at both revisions. The band's height is set by the 2,240
-  wires that must cross its vertical midline, which need a band at least
+- the base planes' setup at SS, 2.6 ps short in revision A after the spare
+  cells moved the loop's placement, with one attempt, and 33.4 ps short in
+  revision B, whose gates sit on the same half, with none;
+- revision A1's two router faults, both on reset nets that the change taps;
+- the planes' 54% utilization target, at about 8% (7.7% in release 1.2's
+  sign-off), and the ``die_area_um2`` outline goals of the planes (35,009 um2
+  against at most 6,100) and of the slice (197,782 um2 against at most
+  170,000), in every revision and both grades. The band's height is set by the
+  2,240 wires that must cross its vertical midline, which need a band at least
   55 um high. Three attempts (a height sweep, last-stage placement regions
   with keep-outs at the strap columns, and twelve delivery links carried
   across the midline in the top's channels) brought the band from 90 um to
   72.024 um, and the misses stay listed with these figures. The floorplan
-  notes (section Lower bound of the slice outline) show by calculation that
-  no arrangement of the partitions under the specification's rules gives a
-  slice under about 186,200 um2 (492.0 x 378.5 um);
-- the slice's levels check at both revisions, which reads the planes' run as
-  OPEN for the rows above.
+  notes (section Lower bound of the slice outline) show by calculation that no
+  arrangement of the partitions under the specification's rules gives a slice
+  under about 186,200 um2 (492.0 x 378.5 um);
+- each slice's levels check, which reads its planes' run.
 
 Not covered, so the chip team knows:
 
 - under a single hot spot, revision B serves ingress ports 0, 14 and 15 and
-  leaves the other 13 ports without a cell, as revision A leaves ports 3 to
-  15 (hot spot record, from the testbench and the reference model on the
-  RTL);
-- eleven mutant survivors across the three levels' draws. Each agreed with
-  the slice at every port in every cycle of the stress runs of the mutant
-  survivors record, but none of them is proved equivalent. Revision B's
-  draws leave four in the planes, which the same stress runs show equal
-  (section Revision B of that record), and at the top the same two as
-  revision A's (release 1.0.1 record);
-- 8 of the 282 cells of revision B's ECO drive no load. They are inside the
-  planes and change neither function nor timing (release 1.0.1 record);
+  leaves the other 13 ports without a cell, as revision A leaves ports 3 to 15
+  (hot spot record, from the testbench and the reference model on the RTL);
+- revisions A and A1 can starve a port under a permutation: with port i
+  sending every cell to port perm[i], perm = 9 2 3 14 13 5 7 4 8 10 6 0 12 11
+  1 15, port 11 carries 6.7 Gb/s at 15 cells in 16 slots and none at one cell
+  a slot, while revision B carries every port (interface notes, Where requests
+  meet);
+- eleven mutant survivors across the three levels' draws. Each agreed with the
+  slice at every port in every cycle of the stress runs of the mutant
+  survivors record, but none of them is proved equivalent. Revision B's draws
+  leave four in the planes, which the same stress runs show equal (section
+  Revision B of that record), and at the top the same two as revision A's
+  (release 1.0.1 record);
+- 8 of the 282 cells of revision B's ECO drove no load in release 1.0.1. They
+  are inside the planes and change neither function nor timing (release 1.0.1
+  record); release 1.2's ECO was not counted again;
 - the SRAMs have no layout and a typical view only (Hand-off views);
 - sign-off runs DRC on sampled windows of each die, not on all of it, and
-  reports how many. The counts of the release run are in the release 1.0.1
-  record. The kit has no LVS deck, so sign-off traces the GDS's metal and
-  vias to the cells' pins and stops at the partitions' pins at the top;
+  reports how many in each run's report. The kit has no LVS deck, so sign-off
+  traces the GDS's metal and vias to the cells' pins and stops at the
+  partitions' pins at the top;
 - the slice's timing views leave out the exceptions between the two clocks
   (set with ``-to``), as the router warns. Those paths lie inside the slice,
   so no port arc rests on them;

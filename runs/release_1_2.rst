@@ -348,6 +348,67 @@ ten elements at their upper activity, whose gates cost more than release
 passes. The top's and revision B's slices fail only their levels check,
 which reads these runs.
 
+Hand-off figures
+================
+
+The integration notes and the floorplan notes' clock table give release
+1.2's hand-off figures, read from the release's layouts as a clean clone of
+commit 7898e4f builds them again. That commit changes no layout input of
+revision A, B, A1 or the grade since the release run (section Runs; its
+later commits are documents, a behaviour-neutral refactor of A1's route
+script and the fault count of A1's held routing). From it ran, with build/
+empty: ``make -k -j 3 LAYOUT_THREADS=4 layout-swf_port_group
+layout-swf_planes layout-swf_slice``, ``make -k -j 2 LAYOUT_THREADS=4
+layout-revb layout-a1``, ``make -k -j 3 handoff`` and ``make
+handoff-timing-A``, ``-B`` and ``-A1``; then the same layouts, ``handoff``
+and ``handoff-timing-A`` with ``GRADE=1100``; then ``signoff run -j 8
+--only power,ir`` on the base port group, the planes of both revisions and
+the top, each with its own ``--out``, and whole ``signoff run -j 8`` runs of
+the base port group, planes and top. Revision B's slice, revision A1 and the
+grade were not signed off again, and the grade's drop was not read by rail;
+the grade's drop and power in the integration notes are the release run's.
+
+The rebuild gave the release's figures again. Every loop half of the
+hand-off flat timing of A, B, A1 and the grade equals the README's table to
+the 0.1 ps, the flat timing of A and A1 passed 43 items and B 47 with the
+release's worst setup and hold (+27.7 ps at SS, +11.0 ps at FF), the grade's
+43 with +23.6 and +8.2 ps, and ``layout-a1`` stopped on the same two faults
+as the release (one wiring overlap, 126 against 125 via spacing faults).
+The port group's power was 48.43 mW, as in the release.
+
+From these runs:
+
+- standalone SDCs read back (``make handoff``): 6,793 constraints in
+  function mode and 6,795 in shift mode in every revision, worst setup
+  +27.7 and +355.4 ps, hold +12.6 ps in both; the grade +23.3 and +404.3
+  ps, hold +8.2 ps. Reference pins: ``clk``
+  ``u_port_status.holding_fail_count[14]$_DFFE_PP_/CLK``; ``ring_clk``
+  ``u_ring_control.egress_hwm[60]$_DFFE_PP_/CLK`` (A, B) and
+  ``u_ring_control.ingress_hwm[82]$_DFFE_PP_/CLK`` (A1), top's mean 365.3,
+  288.5 and 248.6 ps for ``clk`` and 210.1, 165.5 and 142.2 ps for
+  ``ring_clk`` at SS, TT and FF;
+- clock trees, mean arrival at each level's registers at SS and FF (the
+  clock stage's figure after the tree, and that of the final database after
+  its ECO round): port group 275.8 / 183.5 and 252.8 / 167.8 ps, planes
+  116.8 / 70.2 and 121.1 / 72.5 ps, top ``clk`` 392.7 / 269.8 and 365.3 /
+  248.6 ps, ``ring_clk`` 226.4 / 154.2 and 210.1 / 142.2 ps; tree skew
+  before routing 21.5, 10.2, 21.9 and 9.7 ps. The planes' settings state
+  124 ps within 20 ps, which the floorplan notes gave as 113 ps until this
+  record;
+- the top's tree reaches the port groups' clock pins after 112.2 to 137.8
+  ps at SS and the planes' after 242.4 to 277.6 ps;
+- static drop by rail, VDD and VSS: port group 0.71% and 0.94%, planes
+  0.74% and 0.62%, revision B's planes 0.59% and 0.45%, top 1.13% and
+  1.20%. The partitions' figures are from the ``--only power,ir`` runs; the
+  top's from a whole sign-off run of the top after whole runs of the port
+  group and the planes, since the top's run with ``--only`` counted the
+  partitions by their Liberty alone (12.5 mW, 0.34%). Those whole runs read
+  the port group SIGNOFF PASS (29 passed), the planes OPEN on the setup row
+  that ``signoff/pending`` has listed since the release run (-2.6 ps at SS,
+  as in the release) and the outline goal, and the top OPEN (28 passed;
+  levels, on the planes' run, and goals) with the release's figures:
+  +25.0 ps setup at SS, +12.4 ps hold at FF, 212.92 mW.
+
 What failed or went unchecked
 =============================
 

@@ -87,6 +87,8 @@ Run                            Level        Stage reached  WNS (ps)  TNS (ps)  H
 ``release_1_2`` grade          top          sign-off       +28.6 (1) 0         +8.5    849 tracks    0     3,393 + blocks   ab5455a
 ``release_1_2`` flat timing    slice A      sign-off's RC  +31.0     0         +11.0   \-            \-    \-               3a18041
 ``release_1_2`` flat timing    slice grade  sign-off's RC  +25.2     0         +8.4    \-            \-    \-               3a18041
+``release_1_2`` hand-off views slice A,B,A1 hand-off views +27.7     0         +11.0   \-            \-    \-               7898e4f
+``release_1_2`` hand-off views slice grade  hand-off views +23.6     0         +8.2    \-            \-    \-               7898e4f
 ============================== ============ ============== ========= ========= ======= ============= ===== ================ ========
 
 Records, each under its own title beside this table:
@@ -136,7 +138,8 @@ Records, each under its own title beside this table:
 - Release 1.2 (commit ab5455a, with runs on the same build at 3a18041 and
   e81fe7a): spare cells at every level of both grades, revision B on the
   planes with spares, revision A1 built from spares, and each level against
-  release 1.1.1.
+  release 1.1.1; section Hand-off figures: the release's layouts rebuilt
+  from commit 7898e4f for the hand-off figures of the integration notes.
 
 (1) Sign-off's own figure. (2) Only the checks named in the record. (3) Every
 figure as in release 1.0.1's rows, from the same layouts. (4) Tracks over the
