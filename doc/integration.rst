@@ -530,11 +530,8 @@ Not covered, so the chip team knows:
 - under a single hot spot, revision B serves ingress ports 0, 14 and 15 and
   leaves the other 13 ports without a cell, as revision A leaves ports 3 to 15
   (hot spot record, from the testbench and the reference model on the RTL);
-- revisions A and A1 can starve a port under a permutation: with port i
-  sending every cell to port perm[i], perm = 9 2 3 14 13 5 7 4 8 10 6 0 12 11
-  1 15, port 11 carries 6.7 Gb/s at 15 cells in 16 slots and none at one cell
-  a slot, while revision B carries every port (interface notes, Where requests
-  meet);
+- revisions A and A1 can starve a port under some permutations, which
+  revision B carries (interface notes, Where requests meet);
 - eleven mutant survivors across the three levels' draws. Each agreed with the
   slice at every port in every cycle of the stress runs of the mutant
   survivors record, but none of them is proved equivalent. Revision B's draws

@@ -410,8 +410,8 @@ The core side keeps a core-running flag, which rises 68 clk cycles after the
 edge at which ``rst_n`` is first seen high (four cycles to leave reset, then
 64), so that the ring sees even a one-cycle reset, and which reaches the ring
 domain through two flops. A copy is valid only if the ring saw the core
-running when it was made. With a copy every 6 to 7 ring cycles, a read of a
-status register is therefore answered as not available from 2.4 to 3.5 ring
+running when it was made. With the copies above, a read of a status
+register is therefore answered as not available from 2.4 to 3.5 ring
 cycles after ``rst_n`` falls until 9.7 to 15.8 ring cycles after it rises, at
 a 1.0 ns ``clk`` and a 10 ns ``ring_clk`` (9.1 to 15.2 at the 1100 MHz
 grade's 909 ps, with the same fall), and while a request has waited more

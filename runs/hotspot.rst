@@ -191,8 +191,8 @@ One cell a slot, 26.67 Gb/s port 11: 0 of   every port 200
 Port 10 (to 6) and port 11 (to 0) meet at one stage-0 element and ask for
 its output 0. A hook on the model's plane attempt counted both active in all
 800 attempts of the last 200 slots at one cell a slot, so port 10, the upper
-input, won every one: it loses planes 0 to 2 further on and succeeds on
-plane 3, and so is active on all four planes of every slot. At 15 in 16
+input, won every one; where port 10 itself then fails or succeeds further on
+was not traced. At 15 in 16
 slots port 11 gets one cell in four slots, and its source held 1,139 cells
 that the ingress had not taken by the end of the run; how port 10 leaves it
 those slots was not traced. Revision B's swapped priority lets port 11 win
