@@ -696,8 +696,8 @@ module swf_slice_tb;
     end
 
     begin
-      // Not available from about 2 ring cycles after rst_n falls to 12 to 14
-      // after it rises, and once a request waits 64 ring cycles on a stopped clk.
+      // Not available around a core reset, and once a request waits 64 ring
+      // cycles on a stopped clk.
       int stopped = stopped_run(pass);
       longint restarted = last_stopped(pass - stopped - 1);
       bit must_wait = core_reset_between(pass - 11, pass - 3) || stopped >= 85;
