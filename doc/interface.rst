@@ -80,14 +80,10 @@ element ask for one output        number) wins. Revision B: the upper input wins
                                   misrouted with its activity cleared and fails
                                   on that plane. It tries the next plane with
                                   the same header.
-Two ports that meet on one        Revision A and A1 can starve the lower one.
-element output on every plane     With port i sending every cell to port
-(a permutation)                   perm[i], perm = 9 2 3 14 13 5 7 4 8 10 6 0
-                                  12 11 1 15, port 10 wins the stage-0 output
-                                  that it shares with port 11 on all four
-                                  planes, and port 11 carries 6.7 Gb/s at 15
-                                  cells in 16 slots and none at one cell a
-                                  slot. Revision B carries every port.
+Two ports that meet on one        Revision A and A1 can starve the lower one
+element output on every plane     (specification, Plane count, which gives
+(a permutation)                   the permutation and its figures). Revision
+                                  B carries every port.
 Several cells for one egress      Planes deliver in plane order. At most
 port in one slot                  ``deliver_free`` cells are delivered; the rest
                                   fail at the last stage and retry.
